@@ -15,6 +15,11 @@ foreach module $::env(BLACKBOXES) { lappend blackboxes --blackboxed-module $modu
 read_slang --top $top --ignore-assertions {*}$blackboxes {*}$::env(RTL)
 hierarchy -check -top $top
 
+# arrays become flops ahead of synth, because its memory passes pack a
+# shift-register array into wide words (72 bits for the relabel window) and
+# the flops then carry the names of other entries
+memory_map
+
 # coarse and fine passes
 # adders map to kogge-stone prefix trees and abc maps for delay, because
 # ripple chains and full-adder cells at ss leave the 12 ns paths far behind

@@ -25,10 +25,10 @@ name = "shift"
 sdc = ["constraints/graphcut_shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_partition*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in at the floorplan and the chains are stitched after placement"
+reason = "scan flops are swapped in at the floorplan and the chains are stitched after placement. The stitching also drives the partitions' scan_in pins, which the RTL ties low and which a partition reads only with scan_en high, as its own rtl and equiv runs show"
 
 [[allow]]
 what = "latch"
