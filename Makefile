@@ -142,6 +142,9 @@ include flow/flat.mk
 # four-state reset simulation
 include tests/reset/reset.mk
 
+# bank read and border push latencies
+include tests/latency/latency.mk
+
 # flow checks
 TOP_ODB ?= $(BUILD)/graphcut/5_detail_place.odb
 check-floorplan-targets: $(P)/reports/place_summary.txt $(TOP_ODB)
@@ -168,12 +171,27 @@ ci-early: $(P)/reports/place_summary.txt $(TOP_EARLY)
 	signoff run -j 4 signoff/push_partition.toml --early $(P)/4_place.odb --out $(BUILD)/signoff/ci_push_partition_early
 	signoff run -j 4 signoff/graphcut.toml --early $(TOP_EARLY) --out $(BUILD)/signoff/ci_graphcut_early
 
-ci: ci-signoff-sources ci-model reset-xcheck push_partition-report ci-early check-floorplan-targets check-south-edge scan-shift
+ci: ci-signoff-sources ci-model reset-xcheck check-latency push_partition-report ci-early check-floorplan-targets check-south-edge scan-shift
+
+# sign-off of both levels from the routed databases: the command at each
+# level, then the project's own scripts on the final layouts. Every step
+# runs, and the target fails if any of them did
+SIGNOFF_OUT := $(BUILD)/signoff
+FINAL_CHECKS := TOP_ODB=$(T)/final/graphcut.odb SCAN_PARTITION_ODB=$(P_FINAL)/push_partition.odb \
+  SCAN_TOP_ODB=$(T)/final/graphcut.odb SCAN_OUT=$(BUILD)/scan_final
+signoff: push_partition-back-end graphcut-back-end
+	@status=0; \
+	signoff run -j 4 signoff/push_partition.toml --out $(SIGNOFF_OUT)/push_partition || status=1; \
+	signoff run -j 4 signoff/graphcut.toml --out $(SIGNOFF_OUT)/graphcut || status=1; \
+	for target in flat-timing scan-shift reset-xcheck check-latency check-floorplan-targets check-south-edge; do \
+	  $(MAKE) --no-print-directory $$target $(FINAL_CHECKS) || { status=1; echo "FAIL $$target"; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(P) $(BUILD)/graphcut $(VIEWS) $(BUILD)/signoff/ci_*
 
-.PHONY: all views clean ci ci-signoff-sources ci-model ci-early check-floorplan-targets check-south-edge \
+.PHONY: all views clean ci signoff ci-signoff-sources ci-model ci-early check-floorplan-targets check-south-edge \
   synth-push_partition synth-graphcut push_partition-synth push_partition-floorplan push_partition-pdn \
   push_partition-global-place push_partition-place push_partition-report
 
