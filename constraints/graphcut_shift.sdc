@@ -14,8 +14,10 @@ set_input_delay {*}$outside -min 0.0 $inputs
 set_output_delay {*}$outside -max 22.5 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
 
-# rst_n is asynchronous at the pin, so it gets a bound of one period less
-# the setup uncertainty instead of a clocked check
-set_max_delay 49.64 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n is asynchronous and only reset_sync sees it, so it gets a bound of
+# one period less the setup uncertainty instead of a clocked check. Its input
+# delay counts from the mean clock arrival like every port's, so the bound
+# does too, as a stream input's setup check would
+set_max_delay [expr {[port_reference] + 49.64}] -ignore_clock_latency -from [get_ports rst_n]
 # the synchronizer takes the release, so there is no hold check on rst_n
 set_false_path -hold -from [get_ports rst_n]

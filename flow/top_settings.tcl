@@ -29,6 +29,13 @@ set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_clock_pins {clk0 clk1}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# the bands' trees are shorter than the partitions' inner tree, so delay
+# buffers ahead of their roots match the mean arrivals at ss. A step is
+# about the delay of one such buffer at ss
+set balance_buffer sky130_fd_sc_hd__clkbuf_2
+set balance_tolerance 0.10
+set balance_step 0.16
+set balance_rounds 10
 set setup_margin 0.05
 set hold_margin 0.10
 
@@ -43,6 +50,11 @@ set route_slew_margin 50
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 set antenna_ratio_margin 30
+
+# eco on the routed database
+set eco_slew_margin 20
+set eco_hold_margin 0.05
+set eco_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
 
 # detailed route and fill
 set route_seed 42
