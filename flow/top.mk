@@ -38,7 +38,7 @@ T_ENV := LEVEL=graphcut OUT=$(T) SETTINGS=flow/top_settings.tcl SDC=constraints/
 T_NETLIST := $(T)/synth/graphcut.v
 
 # floorplan: netlist and scan swap, macros and blockages, taps and pins
-$(T)/stamps/floorplan: STAMP_TEXT = $(PARTITION_VIEWS)
+$(T)/stamps/floorplan: private STAMP_TEXT = $(PARTITION_VIEWS)
 $(T)/stamps/floorplan: flow/top_floorplan.tcl flow/top_macros.py flow/top_taps_pins.tcl $(T_COMMON) $(T_SDC) \
   $(T_NETLIST) $(SRAM_LEF) $(SRAM_LIB) $(PARTITION_FILES) $(PARTITION_LEF) FORCE
 	$(stamp)
@@ -104,13 +104,16 @@ graphcut-report: $(T)/reports/place_summary.txt
 # back end
 T_FLOW_SDC := constraints/graphcut_flow.sdc
 OPENROAD_GUI := QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit
-KIT_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+# the partition's gds takes its cells from the platform's library, whose
+# a2111oi_0 differs from the kit's in its poly, and two versions of a cell
+# merge into one with both drawings, so the top reads the same library
+KIT_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(SRAM_KIT)/gds/$(SRAM).gds
 
 # the placed stand-in has no layout, so its cell may stay empty in the gds.
 # Views from a routed partition bring their gds from the folder beside them
 STAND_IN := $(filter $(T)/partition,$(PARTITION_VIEWS))
-PARTITION_GDS ?= $(if $(STAND_IN),,$(PARTITION_VIEWS)/../final/push_partition.gds)
+PARTITION_GDS ?= $(if $(STAND_IN),,$(patsubst %/views,%/final,$(PARTITION_VIEWS))/push_partition.gds)
 
 # the tree starts from the placed and stitched database
 CTS_INPUT ?= $(T)/5_detail_place.odb
@@ -139,13 +142,30 @@ $(T)/stamps/detail_route: flow/top_detail_route.tcl $(T_COMMON) $(T)/7_global_ro
 $(T)/8_detail_route.odb: $(T)/stamps/detail_route
 	$(call run,$(T_ENV) INPUT=$(T)/7_global_route.odb $(OPENROAD) flow/top_detail_route.tcl,$(T)/logs/detail_route.log)
 
+# eco on the routed database: slew, setup and hold repair on parasitics
+# extracted at each corner, then the touched nets are routed again
+TOP_CORNERS := ss_100C_1v60 ff_n40C_1v95
+define route_extraction
+$(T)/8_detail_route_$(1).spef: flow/extract.tcl $(T)/8_detail_route.odb
+	$$(call run,$(T_ENV) INPUT=$(T)/8_detail_route.odb SPEF=$$@ \
+	  RULES=$$(RCX_RULES).$$(call rc_of,$(1)).calibre $(OPENROAD) flow/extract.tcl,$(T)/logs/extract_route_$(1).log)
+endef
+$(foreach corner,$(TOP_CORNERS),$(eval $(call route_extraction,$(corner))))
+
+$(T)/stamps/eco: flow/top_eco.tcl $(T_COMMON) $(T_SDC) $(T_FLOW_SDC) $(T)/8_detail_route.odb \
+  $(foreach corner,$(TOP_CORNERS),$(T)/8_detail_route_$(corner).spef) FORCE
+	$(stamp)
+$(T)/9_eco.odb: $(T)/stamps/eco
+	$(call run,$(T_ENV) SDC=$(T_FLOW_SDC) INPUT=$(T)/8_detail_route.odb SPEF=$(T)/8_detail_route_CORNER.spef \
+	  $(OPENROAD) flow/top_eco.tcl,$(T)/logs/eco.log)
+
 # fill, final database, def and parasitics, then the gds from the def
-$(T)/stamps/finish: flow/top_finish.tcl $(T_COMMON) $(T)/8_detail_route.odb FORCE
+$(T)/stamps/finish: flow/top_finish.tcl $(T_COMMON) $(T)/9_eco.odb FORCE
 	$(stamp)
 $(T)/final/graphcut.odb: $(T)/stamps/finish
-	$(call run,$(T_ENV) INPUT=$(T)/8_detail_route.odb $(OPENROAD) flow/top_finish.tcl,$(T)/logs/finish.log)
+	$(call run,$(T_ENV) INPUT=$(T)/9_eco.odb $(OPENROAD) flow/top_finish.tcl,$(T)/logs/finish.log)
 
-$(T)/stamps/gds: STAMP_TEXT = $(PARTITION_GDS)
+$(T)/stamps/gds: private STAMP_TEXT = $(PARTITION_GDS)
 $(T)/stamps/gds: flow/top_gds.py $(T)/final/graphcut.odb $(KIT_GDS) $(SRAM_GDS) $(PARTITION_GDS) FORCE
 	$(stamp)
 $(T)/final/graphcut.gds: $(T)/stamps/gds
@@ -179,7 +199,7 @@ $(T)/reports/back_end_summary.txt: $(T)/reports/cts_summary.txt $(T)/reports/glo
 	@cat $(T)/reports/cts_summary.txt $(T)/reports/global_route_summary.txt $(T)/reports/final_summary.txt > $@
 	@awk '/Final congestion report/ { table = 1 } table && /^Total/ { print "global_route overflow", $$NF; table = 0 }' \
 	  $(T)/logs/global_route.log >> $@
-	@grep -h '^antenna_nets\|^detail_route_violations' $(T)/logs/global_route.log $(T)/logs/detail_route.log >> $@
+	@grep -H '^antenna_nets\|^detail_route_violations\|^eco' $(T)/logs/global_route.log $(T)/logs/detail_route.log $(T)/logs/eco.log >> $@
 	@grep -h 'cells, .* via cells' $(T)/logs/gds.log | sed 's/^/gds /' >> $@
 	@echo "partition views $(PARTITION_VIEWS), partition gds $(or $(PARTITION_GDS),none)" >> $@
 	@cat $(T)/logs/*.time >> $@
@@ -190,9 +210,10 @@ graphcut-cts-report: $(T)/reports/cts_summary.txt
 graphcut-global-route: $(T)/7_global_route.odb
 graphcut-global-route-report: $(T)/reports/global_route_summary.txt
 graphcut-detail-route: $(T)/8_detail_route.odb
+graphcut-eco: $(T)/9_eco.odb
 graphcut-final: $(T)/final/graphcut.odb $(T)/final/graphcut.gds
 graphcut-final-report: $(T)/reports/final_summary.txt
 graphcut-back-end: $(T)/reports/back_end_summary.txt
 
-.PHONY: graphcut-cts graphcut-cts-report graphcut-global-route graphcut-global-route-report graphcut-detail-route \
+.PHONY: graphcut-cts graphcut-cts-report graphcut-global-route graphcut-global-route-report graphcut-detail-route graphcut-eco \
   graphcut-final graphcut-final-report graphcut-back-end

@@ -21,12 +21,17 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set_routing_layers -signal met1-$top_layer -clock met3-$top_layer
 
-# overflow is allowed here so that the picture below still shows it, and
-# the stage fails once the picture is written
+# the router stops on overflow that is left at its end, and then routes again
+# with overflow allowed, so that the picture below still shows it and the
+# stage fails once the picture is written. Its report file can list overflow
+# of an earlier pass that the last one cleared
 set congestion $out/reports/global_route_congestion.rpt
 file delete -force $congestion
-global_route -congestion_report_file $congestion -allow_congestion -verbose
-set overflow [expr {[file exists $congestion] && [file size $congestion] > 0}]
+set overflow [catch {global_route -congestion_report_file $congestion -verbose} message]
+if {$overflow} {
+  puts "global route: $message"
+  global_route -congestion_report_file $congestion -allow_congestion -verbose
+}
 
 # congestion around the sram gaps
 # the offscreen gui writes no picture without an area
@@ -71,8 +76,9 @@ repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $congestion
-if {[file exists $congestion] && [file size $congestion] > 0} { fail "global route overflows after repair, see $congestion" }
+if {[catch {global_route -end_incremental -congestion_report_file $congestion} message]} {
+  fail "global route overflows after repair: $message"
+}
 
 # antennas
 # sram and partition inputs carry a gate area only in the flow's lef copies
@@ -89,17 +95,15 @@ repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin -match_cel
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $congestion
-if {[file exists $congestion] && [file size $congestion] > 0} { fail "global route overflows after repair, see $congestion" }
+if {[catch {global_route -end_incremental -congestion_report_file $congestion} message]} {
+  fail "global route overflows after repair: $message"
+}
 repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 
+# the count on the guides is only a forecast, and the routed stage checks
+# the wires and repairs what is left
 set antenna_report $out/reports/global_route_antenna.rpt
-check_antennas -report_file $antenna_report
-set handle [open $antenna_report]
-set antenna_nets [regexp -all -line {^Net:} [read $handle]]
-close $handle
-puts "antenna_nets $antenna_nets"
-if {$antenna_nets} { fail "$antenna_nets nets break the antenna rules after repair, see $antenna_report" }
+puts "antenna_nets [check_antennas -report_file $antenna_report]"
 
 estimate_parasitics -global_routing -spef_file $out/7_global_route.spef
 report_worst_slack -max -digits 3

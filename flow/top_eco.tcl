@@ -1,0 +1,95 @@
+source $::env(FLOW_DIR)/common.tcl
+read_top_views
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_wire_estimates
+set_dont_use $::env(DONT_USE)
+foreach corner $corners {
+  read_spef -corner $corner [string map [list CORNER $corner] $::env(SPEF)]
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators
+
+# cells before the round
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair on the routed wires
+# the slew repair frees scan_en and test_mode as the earlier stages do, and
+# hold runs under the flow constraints so that shift paths are mended too
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin -match_cell_footprint
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $setup_margin -match_cell_footprint
+repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint
+
+# the repair can leave a few hold endpoints, which get a delay cell each
+set residual 0
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0.0] {
+  set pin [get_property $path endpoint]
+  insert_buffer -buffer_cell $eco_delay_cell -buffer_name eco_hold -load_pins $pin
+  incr residual
+}
+puts "$residual hold endpoints behind a delay cell"
+
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# the touched nets lose their wires and are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
+global_connect
+check_supplies
+if {[catch {global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt} message]} {
+  fail "global route overflows in the eco: $message"
+}
+
+set_routing_layers -signal met1-$top_layer -clock met3-$top_layer
+detailed_route -output_drc $out/reports/eco_drc.rpt -or_seed $route_seed -verbose 1
+set antenna_report $out/reports/eco_antenna.rpt
+for {set round 0} {$round < $antenna_iterations} {incr round} {
+  set antenna_nets [check_antennas -report_file $antenna_report]
+  puts "antenna round $round: $antenna_nets nets"
+  if {!$antenna_nets} break
+  repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  detailed_route -output_drc $out/reports/eco_drc.rpt -or_seed $route_seed -verbose 1
+}
+set antenna_nets [check_antennas -report_file $antenna_report]
+puts "antenna_nets $antenna_nets"
+set violations [drt::detailed_route_num_drvs]
+puts "eco_route_violations $violations"
+
+write_db $out/9_eco.odb
+if {$violations > 0} { fail "$violations routing violations left after the eco, see $out/reports/eco_drc.rpt" }
+if {$antenna_nets > 0} { fail "$antenna_nets nets break the antenna rules after the eco, see $antenna_report" }
