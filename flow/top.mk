@@ -174,7 +174,7 @@ $(T)/final/graphcut.gds: $(T)/stamps/gds
 	  --def $(T)/final/graphcut.def --lef $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef \
 	  --lef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF) --lef $(PARTITION_LEF) \
 	  --gds $(KIT_GDS) --gds $(SRAM_GDS) $(if $(PARTITION_GDS),--gds $(PARTITION_GDS),--allow-empty push_partition) \
-	  --top graphcut $@,$(T)/logs/gds.log)
+	  --macro $(SRAM) --macro push_partition --top graphcut $@,$(T)/logs/gds.log)
 
 # timing at ss and ff in both modes, and the clock at the macros against the
 # top's flops; arguments: stage, database, spef with CORNER for the corner
@@ -193,9 +193,15 @@ $(eval $(call stage_report,cts,$(T)/6_cts.odb,))
 $(eval $(call stage_report,global_route,$(T)/7_global_route.odb,$(T)/7_global_route_CORNER.spef))
 $(eval $(call stage_report,final,$(T)/final/graphcut.odb,$(T)/final/graphcut.spef))
 
+# picture of the routed top
+$(T)/reports/final.png: flow/top_image.py $(T)/final/graphcut.odb
+	$(call run,$(PYTHON_EXE) flow/top_image.py $(T)/final/graphcut.def $@ \
+	  $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF) \
+	  $(PARTITION_LEF),$(T)/logs/final_image.log)
+
 # routing figures and runtimes beside the timing of each stage
 $(T)/reports/back_end_summary.txt: $(T)/reports/cts_summary.txt $(T)/reports/global_route_summary.txt \
-  $(T)/reports/final_summary.txt $(T)/final/graphcut.gds
+  $(T)/reports/final_summary.txt $(T)/final/graphcut.gds $(T)/reports/final.png
 	@cat $(T)/reports/cts_summary.txt $(T)/reports/global_route_summary.txt $(T)/reports/final_summary.txt > $@
 	@awk '/Final congestion report/ { table = 1 } table && /^Total/ { print "global_route overflow", $$NF; table = 0 }' \
 	  $(T)/logs/global_route.log >> $@

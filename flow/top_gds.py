@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -11,15 +12,20 @@ parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--gds", action="append", default=[])
 parser.add_argument("--allow-empty", default="")
 parser.add_argument("--top", required=True)
+parser.add_argument("--macro", action="append", default=[])
 parser.add_argument("output")
 arguments = parser.parse_args()
 
-# the lef paths of the technology file count from the def's folder, and a
-# missing lef there only costs the vias a warning, so they are given whole
+# lef paths count from the def's folder, and a lef that is not found there
+# costs only a warning, so they are given whole. A macro without its lef has
+# no size, and a mirrored one then lands a whole height off
+for path in arguments.lef:
+    if not os.path.isfile(path):
+        sys.exit(f"GDS FAIL: no lef {path}")
 technology = kdb.Technology()
 technology.load(arguments.tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = arguments.lef
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in arguments.lef]
 options.lefdef_config.produce_placement_blockages = False
 options.lefdef_config.produce_regions = False
 
@@ -63,6 +69,25 @@ if lost:
     print(f"GDS FAIL: {len(lost)} vias of the def have no cell, first {lost[0]}")
     errors += 1
 vias = sum(1 for name in cells if name.startswith("VIA_"))
+
+# each macro's drawing must cover exactly the box that the def places it in
+with open(arguments.definition) as handle:
+    text = handle.read()
+components = text[text.find("\nCOMPONENTS"):text.find("\nEND COMPONENTS")]
+placed = re.compile(r"- \S+ (\S+) .*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) \w+")
+wanted = sorted((master, int(x), int(y)) for master, x, y in placed.findall(components)
+                if master in arguments.macro)
+drawn = sorted((inst.cell.name, inst.bbox().left, inst.bbox().bottom)
+               for inst in final.cell(arguments.top).each_inst() if inst.cell.name in arguments.macro)
+if not wanted:
+    print("GDS FAIL: no macro placement read from the def")
+    errors += 1
+elif wanted != drawn:
+    moved = [item for item in drawn if item not in wanted]
+    print(f"GDS FAIL: {len(moved)} macros drawn off their def place, first {moved[0] if moved else '-'}")
+    errors += 1
+else:
+    print(f"{len(drawn)} macros at their def places")
 
 final.write(arguments.output)
 print(f"{arguments.output}: {final.cells()} cells, {vias} via cells")

@@ -7,12 +7,14 @@ synth = "build/graphcut/synth/graphcut.v"
 odb = "build/graphcut/final/graphcut.odb"
 gds = "build/graphcut/final/graphcut.gds"
 
+# the flow's copies of both lefs give every macro input an antenna gate area
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "push_partition"
-lef = "build/push_partition/views/push_partition.lef"
+lef = "build/graphcut/views/push_partition.lef"
 gds = "build/push_partition/final/push_partition.gds"
 lib = { slow = "build/push_partition/views/push_partition_ss_100C_1v60.lib", typical = "build/push_partition/views/push_partition_tt_025C_1v80.lib", fast = "build/push_partition/views/push_partition_ff_n40C_1v95.lib" }
 
