@@ -80,7 +80,8 @@ reference model (``model/test_model.py``).
      - 85 um gaps and edge margins at a 768 um column pitch, kept free of
        cells by soft blockages.
      - top-level global route with no overflow in the gaps: none on any
-       layer (run R04, congestion picture ``doc/img/graphcut_congestion_gap.png``)
+       layer (runs R04 and R06, congestion picture
+       ``doc/img/graphcut_congestion_gap.png`` of run R06)
    * - R8
      - Relabel lanes holding whole state words for a row filled about 71%
        of a 60 um middle channel.
@@ -115,9 +116,10 @@ reference model (``model/test_model.py``).
        0.3 ns minimum exceeded a neighbor's clock-to-output.
      - minor
      - 6.0 ns outside, 4.6 ns inside and 1.0 ns kept. Minimum 0.1 ns.
-     - flat timing of both levels at ss and ff (run R05: the border
-       paths meet with 7.8 ns of setup and 0.26 ns of hold slack; a
-       bank-1 hold miss is open)
+     - flat timing of both levels at ss and ff (run R07: every path
+       meets, the border paths with 7.85 ns of setup and 0.29 ns of hold
+       slack; the port-register skew is 1.449 ns at ss against the 1.0 ns
+       kept, at partition 3, and is open)
    * - R13
      - Twenty control and scan pins on the abutting south edge gave it 152
        pins against the neighbor's list of 132.

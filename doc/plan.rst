@@ -403,6 +403,39 @@ standard-cell areas and met5 straps across the die, which join the
 partitions' met4 pins and the SRAMs' met4 rails. The top grid is fed where
 its met5 straps meet the chip grid at the west and east edges.
 
+Outline
+~~~~~~~
+
+The outline follows from the partitions' 50% starting utilization and the
+measured top (run R06). It holds at RTL freeze.
+
+=========================== ==================================================
+Item                        Value
+=========================== ==================================================
+die                         3,157.9 x 1,438.88 um
+partition                   743.0 x 326.4 um, R0, 49.7% utilization at the
+                            floorplan and 59.2% routed
+partition origins (x, y)    (55.2, 1107.04), (823.4, 1107.04),
+                            (1591.6, 1107.04), (2359.8, 1107.04)
+partition channels          25.2 um
+capacity SRAMs (R0)         x = 85.1, 853.3, 1621.5, 2389.7, y = 122.4
+state SRAMs (MX)            same columns, y = 620.16
+=========================== ==================================================
+
+Clock tree
+~~~~~~~~~~
+
+The top's registers lie in three bands, south of, between and north of the
+SRAM rows, and the partitions' clock pins lie above them. Each band and the
+row of partition pins gets a tree of its own under a root buffer at the
+centroid of its sinks, so that no branch runs round an SRAM row. A trunk of
+four buffers carries the clock from the west pin along the south band and
+north through the middle SRAM gap to the roots. Delay buffers ahead of the
+band roots bring the mean arrival of each band's registers at ss to the
+partitions' pin arrival plus the clock tree path of the partition's timing
+view, within 0.1 ns. The SRAM clock pins hang on the nearest leaf of a band
+tree, so they are clocked with the top's registers.
+
 Timing budgets
 --------------
 
@@ -448,3 +481,10 @@ nearest to the planned total and was chosen. At C = 20 the placed design
 holds 7,783 cells in each partition and 8,909 at the top, 40,041 in all
 without the 27,274 tap cells (67,315 with them), against about 73,000
 planned.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 78ddc3e, the last change under rtl/. Later
+changes are to the flow, the constraints and the checks. An RTL change
+from here on needs a reason from a report, a review row or a failing test.

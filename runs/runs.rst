@@ -78,3 +78,23 @@ means the stage was not reached.
      - 0
      - \-
      - r05_top_signoff.rst
+   * - R06
+     - graphcut
+     - GDS, band clock trees
+     - +0.450
+     - 0
+     - +0.084
+     - 0
+     - see R07
+     - 151,393
+     - r06_top_band_tree.rst
+   * - R07
+     - both
+     - signoff run, flat timing
+     - see R06
+     - 0
+     - +0.002
+     - \-
+     - 0
+     - \-
+     - r07_signoff.rst

@@ -18,6 +18,10 @@ lef = "build/graphcut/views/push_partition.lef"
 gds = "build/push_partition/final/push_partition.gds"
 lib = { slow = "build/push_partition/views/push_partition_ss_100C_1v60.lib", typical = "build/push_partition/views/push_partition_tt_025C_1v80.lib", fast = "build/push_partition/views/push_partition_ff_n40C_1v95.lib" }
 
+[[timing.macro_pin]]
+name = ["u_bank*.u_*.u_macro/addr0*", "u_bank*.u_*.u_macro/addr1*", "u_bank*.u_*.u_macro/din0*", "u_bank*.u_*.u_macro/wmask0*", "u_bank*.u_*.u_macro/csb0", "u_bank*.u_*.u_macro/csb1", "u_bank*.u_*.u_macro/web0", "u_bank*.u_*.u_macro/clk0", "u_bank*.u_*.u_macro/clk1"]
+reason = "the SRAM view's 0.04 ns input slew limit is met by no cell of the library; the inputs are held to the SDC's 1.0 ns limit instead"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/graphcut_func.sdc"]

@@ -9,11 +9,11 @@ the relabel engine, the stream units and the sweep scheduler. Tiles and
 configuration packets arrive on a 64-bit valid/ready stream, and status,
 label and response words leave on another, both on the south edge.
 
-![placed top level](doc/img/graphcut_place.png)
+![routed top level](doc/img/graphcut_route.png)
 
-The placed top level (run R02, drawn by `flow/top_image.py`): partitions
-along the north edge, state and capacity SRAMs below them, stream logic
-along the south edge.
+The routed top level (run R06, drawn by `flow/top_image.py` from the final
+DEF): partitions along the north edge, state and capacity SRAMs below
+them, stream logic along the south edge.
 
 The specification is in [doc/plan.rst](doc/plan.rst), the port and
 register behaviour in [doc/interface.rst](doc/interface.rst), and the review
@@ -21,39 +21,45 @@ findings in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The partition (push_partition) is routed and signed off: `signoff run
-signoff/push_partition.toml` gives SIGNOFF PASS (run R03). The top level
-(graphcut) is placed at 12.0 ns with positive slack (run R02), and its clock
-tree, routing and GDS stages exist but have not yet given a clean routed
-database (run R04: hold misses of up to 0.45 ns at ff after global
-routing). Its first full sign-off run (R05) failed antenna, electrical,
-slack, clocks, DRC, LVS, equivalence and RTL match, and each miss stands in
-[signoff/pending](signoff/pending) with its figure and cause. The design
-as a whole is not signed off. The RTL is not frozen yet.
+The RTL is frozen at commit 78ddc3e (see the plan, RTL freeze). Both
+levels are routed and streamed to GDS. The partition (push_partition) is
+signed off: `signoff run signoff/push_partition.toml` gives SIGNOFF PASS
+(runs R03 and R07). The top level (graphcut) is routed with no routing or
+antenna violation, meets setup and hold at every corner in both modes,
+and passes DRC, LVS, equivalence and the RTL match, but is not signed
+off. Its clock-pin slew at tt and the port-register skew across the
+partition boundary at ss are open, and each miss stands in
+[signoff/pending](signoff/pending) with its figure and cause (run R07).
 
 ## Targets and measured results
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 12.0 ns at ss_100C_1v60 with 5% OCV and 360 ps uncertainty | partition +2.098 ns setup after routing; top +2.03 ns after placement (ideal clocks) | R03, R02 |
-| Hold | >= 0 at ff | partition +0.138 ns func, +0.039 ns shift; top not routed clean | R03 |
-| Sweep length | at most 1,100 cycles | 1,055 cycles (FIGURE sweep_cycles) | R03 |
-| Bench | BENCH PASS on every run | 11 of 11 runs at both levels, about 10 s | R03 |
-| Coverage | 90% lines and branches | 100% and 100% | R03 |
-| Mutants | 26 of 30, 14 of 20 control | partition 28 of 30 and 15 of 20; top 28 of 30 and 18 of 20 | R03, CI |
-| Gate-level simulation | every run from random starts | 22 of 22 runs (partition) | R03 |
-| Placed cells | about 73,000 | 40,041 cells and 27,274 taps at placement | R02 |
-| Partition utilization | 50% at start | 49.7% at floorplan, 59.2% routed | R02, R03 |
-| Partition outline | rectangular, all R0 | 743 x 326.4 um, R0 | R03 |
-| Partition channels | at most 25 um | 25.2 um | R02 |
-| Die | from measured areas | 3,157.9 x 1,438.9 um | R02 |
-| Middle-channel density | fits the 80 um channel | 15.3% of 81.22 um at global placement | R02 |
-| Static IR drop | 1.0% in a partition, 2.0% at the top | partition 0.013%; top 0.43% (7.8 mV) | R03, R05 |
-| DRC, LVS | clean | partition clean; top fails both (mirrored SRAMs misplaced in the GDS) | R03, R05 |
-| South-edge pin order | the neighbor's list | 132 pins in order on met2 at 8 um | CI |
-| Scan | full scan, 2 chains a partition, 8 at the top | every flop on a chain; shift simulation passes every chain on the placed netlists | CI |
-| SRAM-gap routing | no overflow at 85 um gaps | global route: 0 overflow on every layer | R04 |
-| Flat timing at ss and ff | met | hold -0.304 ns at ss and -0.221 ns at ff on one bank-1 write path; open | R05 |
+| Clock | 12.0 ns at ss_100C_1v60 with 5% OCV and 360 ps uncertainty | setup slack: partition +2.098 ns, top +0.334 ns | R07, 8a93f15 |
+| Hold | >= 0 at every corner | partition +0.039 ns (shift), top +0.096 ns (ff) | R07, 8a93f15 |
+| Flat timing, both levels | met at ss and ff, func and shift | met: worst setup +0.005 ns (`in_data[61]`), worst hold +0.002 ns at ff | R07, 8a93f15 |
+| Port-register skew | at most 1.0 ns | 1.449 ns at ss (partition 3 control out), 0.565 ns at ff; open | R07, 8a93f15 |
+| Clock-pin slew | at most 150 ps at tt | top 359 ps at 165 of 2,567 pins; open | R07, 8a93f15 |
+| Top clock | port registers within 300 ps of the mean | 0.319 ns of port-register offset in the sign-off's figure, within its 500 ps with macros; skew 0.839 ns, latency 5.87 ns at ss | R07, 8a93f15 |
+| Sweep length | at most 1,100 cycles | 1,055 cycles (FIGURE sweep_cycles) | R07, 8a93f15 |
+| Bank read latency | 4 cycles | 4 cycles at every partition and relabel lane (`make check-latency`) | R07, 8a93f15 |
+| Border push latency | within 3 cycles | 3 cycles in all six directions (`make check-latency`) | R07, 8a93f15 |
+| Bench | BENCH PASS on every run | 14 of 14 bench items at both levels | R07, 8a93f15 |
+| Coverage | 90% lines and branches | partition 100% and 100%, top 99.7% and 98.1% | R07, 8a93f15 |
+| Mutants | 26 of 30, 14 of 20 control | partition 28 of 30 and 15 of 20; top 28 of 30 and 18 of 20 | R07, 8a93f15 |
+| Gate-level simulation | every run from random starts | 22 of 22 items at both levels on the final netlists | R07, 8a93f15 |
+| Placed cells | about 73,000 | 77,080 without fill: 45,512 logic, 4,294 diodes, 27,274 taps | R06, 8a93f15 |
+| Partition utilization | 50% at start | 49.7% at floorplan, 59.2% routed | R02, R07 |
+| Partition outline | rectangular, all R0 | 743 x 326.4 um, R0 | R07 |
+| Partition channels | at most 25 um | 25.2 um | R07 |
+| Die | from measured areas | 3,157.9 x 1,438.88 um | R06 |
+| Static IR drop | 1.0% in a partition, 2.0% at the top | partition 0.013%, top 0.42% (7.6 mV) | R07, 8a93f15 |
+| Antennas | none | 0 nets at both levels | R07, 8a93f15 |
+| DRC, LVS | clean | clean at both levels (density not checked by the deck) | R07, 8a93f15 |
+| Equivalence, RTL match | proved | proved at both levels | R07, 8a93f15 |
+| South-edge pin order | the neighbor's list | 132 pins in order on met2 at 8 um | R07, CI |
+| Scan | full scan, 2 chains a partition, 8 at the top | every flop on a chain; shift simulation passes every chain on the final netlists | R07, CI |
+| SRAM-gap routing | no overflow at 85 um gaps | global route: 0 overflow on every layer | R06 |
 
 Figures that involve the SRAMs rest on their typical-only timing view with
 a 10% derate, and are estimates. Run records are in [runs/](runs/runs.rst).
@@ -67,11 +73,14 @@ pytest and networkx. `$PDK_ROOT` must point at the sky130 kit.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: RTL sign-off checks (lock, design, bench, mutants) at both levels, the model's tests, the four-state reset simulation, both levels through placement, early sign-off of each level, floorplan, scan and south-edge checks, scan shift simulation |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, and the project's own scripts on the final layouts |
+| `make ci` | the test command: RTL sign-off checks (lock, design, bench, mutants) at both levels, the model's tests, the four-state reset simulation, the latency simulation, both levels through placement, early sign-off of each level, floorplan, scan and south-edge checks, scan shift simulation |
 | `make` | both levels from RTL to placed databases and reports under `build/` |
 | `make push_partition-back-end` | the partition from placement to its routed database, GDS and views |
 | `make graphcut-back-end` | the top from placement to its routed database and GDS |
-| `make flat-timing` | flat timing of both levels with extracted parasitics |
+| `make graphcut-eco` | the scripted ECO round on the routed top |
+| `make flat-timing` | flat timing of both levels with extracted parasitics, and the port-register skew (`make port-skew`) |
+| `make check-latency` | bank read and border push latencies in an RTL simulation |
 | `python3 -m pytest model` | reference model against an independent maximum flow |
 | `python3 tests/cases/gen_cases.py` | regenerates the case tiles and their expected words |
 
