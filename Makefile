@@ -179,7 +179,7 @@ ci: ci-signoff-sources ci-model reset-xcheck check-latency push_partition-report
 SIGNOFF_OUT := $(BUILD)/signoff
 FINAL_CHECKS := TOP_ODB=$(T)/final/graphcut.odb SCAN_PARTITION_ODB=$(P_FINAL)/push_partition.odb \
   SCAN_TOP_ODB=$(T)/final/graphcut.odb SCAN_OUT=$(BUILD)/scan_final
-signoff: push_partition-back-end graphcut-back-end
+signoff: push_partition-back-end graphcut-back-end graphcut-views
 	@status=0; \
 	signoff run -j 4 signoff/push_partition.toml --out $(SIGNOFF_OUT)/push_partition || status=1; \
 	signoff run -j 4 signoff/graphcut.toml --out $(SIGNOFF_OUT)/graphcut || status=1; \

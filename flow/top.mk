@@ -176,6 +176,29 @@ $(T)/final/graphcut.gds: $(T)/stamps/gds
 	  --gds $(KIT_GDS) --gds $(SRAM_GDS) $(if $(PARTITION_GDS),--gds $(PARTITION_GDS),--allow-empty push_partition) \
 	  --macro $(SRAM) --macro push_partition --top graphcut $@,$(T)/logs/gds.log)
 
+# hand-off views: the final gds, netlist and parasitics at each corner, and
+# the lef, a liberty model a corner and the sdc, one corner a session
+T_HANDOFF := $(T)/handoff
+define handoff_extraction
+$(T_HANDOFF)/graphcut_$(1).spef: flow/extract.tcl $(T)/final/graphcut.odb
+	@mkdir -p $(T_HANDOFF)
+	$$(call run,$(T_ENV) INPUT=$(T)/final/graphcut.odb SPEF=$$@ \
+	  RULES=$$(RCX_RULES).$$(call rc_of,$(1)).calibre $(OPENROAD) flow/extract.tcl,$(T)/logs/extract_handoff_$(1).log)
+endef
+$(foreach corner,$(PARTITION_CORNERS),$(eval $(call handoff_extraction,$(corner))))
+
+T_VIEW_FILES := $(T_HANDOFF)/views/graphcut.lef $(T_HANDOFF)/views/graphcut.sdc \
+  $(foreach corner,$(PARTITION_CORNERS),$(T_HANDOFF)/views/graphcut_$(corner).lib)
+$(T_VIEW_FILES) &: flow/views.tcl flow/top_views.tcl $(T_COMMON) $(T_SDC) $(PARTITION_FILES) $(T)/final/graphcut.odb \
+  $(foreach corner,$(PARTITION_CORNERS),$(T_HANDOFF)/graphcut_$(corner).spef)
+	$(foreach corner,$(PARTITION_CORNERS),$(call run,$(T_ENV) OUT=$(T_HANDOFF) INPUT=$(T)/final/graphcut.odb \
+	  MACRO_LIBS="$(SRAM_LIB) $(PARTITION_VIEWS)/push_partition_$(corner).lib" CORNER=$(corner) \
+	  SPEF=$(T_HANDOFF)/graphcut_$(corner).spef WRITE_LEF=$(if $(findstring ss_,$(corner)),1,0) \
+	  $(OPENROAD) flow/top_views.tcl,$(T)/logs/handoff_$(corner).log)$(newline))
+
+graphcut-views: $(T_VIEW_FILES) $(T)/final/graphcut.gds $(T)/final/graphcut.v
+.PHONY: graphcut-views
+
 # timing at ss and ff in both modes, and the clock at the macros against the
 # top's flops; arguments: stage, database, spef with CORNER for the corner
 define stage_report

@@ -78,6 +78,7 @@ pytest and networkx. `$PDK_ROOT` must point at the sky130 kit.
 | `make` | both levels from RTL to placed databases and reports under `build/` |
 | `make push_partition-back-end` | the partition from placement to its routed database, GDS and views |
 | `make graphcut-back-end` | the top from placement to its routed database and GDS |
+| `make graphcut-views` | the top's hand-off views under `build/graphcut/handoff`: LEF, Liberty at ss, tt and ff, SDC and SPEF at each corner, beside the final GDS and netlist |
 | `make graphcut-eco` | the scripted ECO round on the routed top |
 | `make flat-timing` | flat timing of both levels with extracted parasitics, and the port-register skew (`make port-skew`) |
 | `make check-latency` | bank read and border push latencies in an RTL simulation |
