@@ -7,14 +7,17 @@ flat-timing`` (flat timing and port-register skew) and the project's own
 scripts on the final layouts. The partition is signed off again with the
 same figures as run R03. The top is not signed off.
 
-The top was run twice, from the same layout. The first run judged every
-check against the pending rows of run R05, and six checks failed only
-because their misses were gone ("nothing fails under the pending row"),
-which is how they are counted below. The rows were then replaced, and the
-SRAM inputs were listed under ``[[timing.macro_pin]]`` for the second run.
+The top was run three times, from the same layout. The first run judged
+every check against the pending rows of run R05, and six checks failed
+only because their misses were gone ("nothing fails under the pending
+row"), which is how they are counted below as passes. The rows were then
+replaced, and the SRAM inputs were listed under ``[[timing.macro_pin]]``
+for the second run, whose electrical check then passed against a stale
+row. The third run, with that row removed, gives SIGNOFF OPEN: 29 checks
+passed, clocks and record open.
 
 =========== ========== ========== =========================================
-Check       First run  Second run Figure or cause
+Check       First run  Third run  Figure or cause
 =========== ========== ========== =========================================
 lock, size, pass       pass
 design,
@@ -36,13 +39,13 @@ mutants,
 levels,
 goals
 equiv       pass       pass       2,559 registers and 940 macro inputs
-rtl         pass       pass       every register proved
+rtl         pass       pass       2,624 registers and 940 macro inputs
 antenna     pass       pass       0 nets
 slack       pass       pass       setup +0.334 ns (ss), hold +0.096 ns (ff)
 lvs         pass       pass       partitions and SRAMs as black boxes
 drc         pass       pass       0 violations; density not checked
 electrical  open       pass       152 SRAM inputs over 0.04 ns at ss in the
-                                  first run; held to 1.0 ns in the second
+                                  first run; held to 1.0 ns since
 clocks      open       open       clock-pin slew 359 ps at tt (limit 150)
 record      open       open       the top's figures wait for a pass
 =========== ========== ========== =========================================

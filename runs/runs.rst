@@ -90,7 +90,7 @@ means the stage was not reached.
      - r06_top_band_tree.rst
    * - R07
      - both
-     - signoff run, flat timing
+     - signoff run (SIGNOFF OPEN), flat timing
      - see R06
      - 0
      - +0.002
