@@ -100,3 +100,28 @@ The project's scripts on the final layouts all passed: scan shift through
 the 2 partition chains and the 8 top chains (17,267 flops), floorplan
 targets, the south-edge pin order (132 pins), the four-state reset
 simulation and the latency simulation.
+
+Mutants pass at both levels above their bars, and these survive without a
+test that kills them yet (each listed as a weakness of the benches):
+
+========= ======== =====================================================
+Level     Mutant   Change
+========= ======== =====================================================
+top       21       relabel_lane.sv:116, ``height_in[9]`` stuck at 0
+top       29       relabel_lane.sv:157, ``first_row`` stuck at 0
+top       93       bank.sv:132, a constant bit in the unload case
+top       97       bank.sv:225, the lane's reset condition stuck at 1
+partition 3        push_partition.sv:78, bit 7 of the reset value of
+                   ``east_push``
+partition 4        clock_gate.sv:8, the gate's enable stuck at 1
+partition 90       push_control.sv:147, reset value of ``ctl_done``
+partition 93       push_control.sv:100, ``row[2]`` stuck at 0
+partition 94       push_control.sv:57, reset value of ``bank_rd_addr``
+partition 104      push_control.sv:156, ``ctl_idle`` stuck at 1
+partition 108      push_partition.sv:68, the captured reset stuck at 0
+========= ======== =====================================================
+
+Gate-level simulation ran on the final netlists of both levels (22 of 22
+items each); the synthesized netlists were not simulated in this run.
+``make signoff`` was not run as one command: its parts ran one after the
+other on the same build, as listed here and in run R06.
