@@ -185,13 +185,17 @@ ci: ci-signoff-sources ci-model reset-xcheck check-latency push_partition-report
 SIGNOFF_OUT := $(BUILD)/signoff
 FINAL_CHECKS := TOP_ODB=$(T)/final/graphcut.odb SCAN_PARTITION_ODB=$(P_FINAL)/push_partition.odb \
   SCAN_TOP_ODB=$(T)/final/graphcut.odb SCAN_OUT=$(BUILD)/scan_final
+# the top's sign-off, which needs the partition's report for its lvs, runs
+# beside the project's own checks
 signoff: push_partition-back-end graphcut-back-end graphcut-views handoff
 	@status=0; \
 	signoff run -j 4 signoff/push_partition.toml --out $(SIGNOFF_OUT)/push_partition || status=1; \
-	signoff run -j 4 signoff/graphcut.toml --out $(SIGNOFF_OUT)/graphcut || status=1; \
+	signoff run -j 4 signoff/graphcut.toml --out $(SIGNOFF_OUT)/graphcut > $(BUILD)/signoff_graphcut.log 2>&1 & top=$$!; \
 	for target in flat-timing budget-check scan-shift reset-xcheck check-latency check-floorplan-targets check-south-edge check-clock-leaves; do \
 	  $(MAKE) --no-print-directory $$target $(FINAL_CHECKS) || { status=1; echo "FAIL $$target"; }; \
 	done; \
+	wait $$top || status=1; \
+	cat $(BUILD)/signoff_graphcut.log; \
 	exit $$status
 
 clean:

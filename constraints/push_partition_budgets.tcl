@@ -4,6 +4,9 @@
 set budget_classes {bank_rd_ bank_wr_ ctl_ west_ east_ scan_ rst_n}
 
 # mode class: input max, input min, output max, output min, driving cell, load
+# in func mode a scan output runs across the die to the chip's scan pins at
+# the west edge, which the chip times at 5.4 ns, so its output figure is the
+# top's buffered wire (2.9 ns) and those 5.4 ns, with the 1.0 ns kept: 9.3 ns
 # in shift mode a scan input comes from the top's negative-level lockup
 # latch half a period late, and a scan output crosses the die to the west
 # edge ahead of the chip's own 22.5 ns, so the scan class takes 28 ns there
@@ -14,7 +17,7 @@ set port_budgets {
     ctl_     {7.0 0.1 7.0 0.0 sky130_fd_sc_hd__buf_2 0.010}
     west_    {7.0 0.1 7.0 0.0 sky130_fd_sc_hd__buf_2 0.010}
     east_    {7.0 0.1 7.0 0.0 sky130_fd_sc_hd__buf_2 0.010}
-    scan_    {7.0 0.1 7.0 0.0 sky130_fd_sc_hd__buf_2 0.010}
+    scan_    {7.0 0.1 9.3 0.0 sky130_fd_sc_hd__buf_2 0.010}
     rst_n    {7.0 0.1 7.0 0.0 sky130_fd_sc_hd__buf_2 0.010}
   }
   shift {

@@ -479,7 +479,8 @@ registers, as the top's do. A class holds the ports whose names begin with
 it (``bank_rd_``, ``bank_wr_``, ``ctl_``, ``west_``, ``east_``, ``scan_``
 with ``test_mode``, and ``rst_n``).
 
-In func mode the cycle is split once, for every class.
+In func mode the cycle is split once, for every class but the scan
+outputs (below).
 
 ========= ===========================================================
 Time (ns) Share of the 12.0 ns cycle
@@ -507,12 +508,23 @@ input max  7.0    20.0   func: 6.0 ns outside and the 1.0 ns kept. Shift:
 input min  0.1    0.0    func: a border input comes straight from the
                          neighbor's register across the plain channel.
                          Shift: the specification allows no minimum delay
-output max 7.0    22.5   as input max, and 45% of the period in shift
+output max 7.0    22.5   as input max, and 45% of the period in shift;
+                         ``scan_`` outputs 9.3 in func (below)
 output min 0.0    0.0    the partition holds its outputs until the
                          reference edge, and the top repairs its own hold
 driver     buf_2  buf_2  sky130_fd_sc_hd__buf_2 on every input but ``clk``
 load       10 fF  10 fF  on every output
 ========== ====== ====== ===================================================
+
+In func mode a scan output carries the last register of its chain across
+the die to the chip's scan pins at the west edge, which the chip times at
+5.4 ns like the stream outputs. Its outside share is then the top's
+buffered wire across the die (2.6 to 3.4 ns on run R09, taken as 2.9 ns)
+and those 5.4 ns, with the 1.0 ns kept, so the ``scan_`` class's func
+output figure is 2.9 + 5.4 + 1.0 = 9.3 ns. That leaves the partition
+11.64 - 9.3 = 2.34 ns from its mean clock arrival to the port, where its
+path is the last chain register's clock-to-output and the port buffer
+(about 1.8 ns at ss on run R09). The class's inputs keep the common figures.
 
 Times are in ns from the mean clock arrival. The shift figures are the
 specification's shares for the chip's ports in shift mode, and the

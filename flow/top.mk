@@ -123,7 +123,7 @@ PARTITION_GDS ?= $(if $(STAND_IN),,$(patsubst %/views,%/final,$(PARTITION_VIEWS)
 CTS_INPUT ?= $(T)/5_detail_place.odb
 
 # clock tree, then setup and hold repair at ss and ff
-$(T)/stamps/cts: flow/top_cts.tcl flow/top_post_cts.tcl $(T_COMMON) $(T_SDC) $(T_FLOW_SDC) $(PARTITION_FILES) \
+$(T)/stamps/cts: flow/top_cts.tcl flow/top_post_cts.tcl flow/clock_balance.tcl $(T_COMMON) $(T_SDC) $(T_FLOW_SDC) $(PARTITION_FILES) \
   $(CTS_INPUT) FORCE
 	$(stamp)
 $(T)/6_cts.odb: $(T)/stamps/cts
@@ -156,18 +156,34 @@ $(T)/8_detail_route_$(1).spef: flow/extract.tcl $(T)/8_detail_route.odb
 endef
 $(foreach corner,$(TOP_CORNERS),$(eval $(call route_extraction,$(corner))))
 
-$(T)/stamps/eco: flow/top_eco.tcl $(T_COMMON) $(T_SDC) $(T_FLOW_SDC) $(T)/8_detail_route.odb \
+$(T)/stamps/eco: flow/top_eco.tcl flow/clock_balance.tcl $(T_COMMON) $(T_SDC) $(T_FLOW_SDC) $(PARTITION_FILES) \
+  $(T)/8_detail_route.odb \
   $(foreach corner,$(TOP_CORNERS),$(T)/8_detail_route_$(corner).spef) FORCE
 	$(stamp)
 $(T)/9_eco.odb: $(T)/stamps/eco
 	$(call run,$(T_ENV) SDC=$(T_FLOW_SDC) INPUT=$(T)/8_detail_route.odb SPEF=$(T)/8_detail_route_CORNER.spef \
-	  $(OPENROAD) flow/top_eco.tcl,$(T)/logs/eco.log)
+	  ECO_STEP=repair OUTPUT=$@ $(OPENROAD) flow/top_eco.tcl,$(T)/logs/eco.log)
+
+# clock eco: the tree balanced on the parasitics of the repaired routing
+define eco_extraction
+$(T)/9_eco_$(1).spef: flow/extract.tcl $(T)/9_eco.odb
+	$$(call run,$(T_ENV) INPUT=$(T)/9_eco.odb SPEF=$$@ \
+	  RULES=$$(RCX_RULES).$$(call rc_of,$(1)).calibre $(OPENROAD) flow/extract.tcl,$(T)/logs/extract_eco_$(1).log)
+endef
+$(foreach corner,$(TOP_CORNERS),$(eval $(call eco_extraction,$(corner))))
+
+$(T)/stamps/clock_eco: flow/top_eco.tcl flow/clock_balance.tcl $(T_COMMON) $(T_SDC) $(T_FLOW_SDC) $(PARTITION_FILES) \
+  $(T)/9_eco.odb $(foreach corner,$(TOP_CORNERS),$(T)/9_eco_$(corner).spef) FORCE
+	$(stamp)
+$(T)/9_clock_eco.odb: $(T)/stamps/clock_eco
+	$(call run,$(T_ENV) SDC=$(T_FLOW_SDC) INPUT=$(T)/9_eco.odb SPEF=$(T)/9_eco_CORNER.spef \
+	  ECO_STEP=clock OUTPUT=$@ $(OPENROAD) flow/top_eco.tcl,$(T)/logs/clock_eco.log)
 
 # fill, final database, def and parasitics, then the gds from the def
-$(T)/stamps/finish: flow/top_finish.tcl $(T_COMMON) $(T)/9_eco.odb FORCE
+$(T)/stamps/finish: flow/top_finish.tcl $(T_COMMON) $(T)/9_clock_eco.odb FORCE
 	$(stamp)
 $(T)/final/graphcut.odb: $(T)/stamps/finish
-	$(call run,$(T_ENV) INPUT=$(T)/9_eco.odb $(OPENROAD) flow/top_finish.tcl,$(T)/logs/finish.log)
+	$(call run,$(T_ENV) INPUT=$(T)/9_clock_eco.odb $(OPENROAD) flow/top_finish.tcl,$(T)/logs/finish.log)
 
 $(T)/stamps/gds: private STAMP_TEXT = $(PARTITION_GDS)
 $(T)/stamps/gds: flow/top_gds.py $(T)/final/graphcut.odb $(KIT_GDS) $(SRAM_GDS) $(PARTITION_GDS) FORCE
@@ -232,7 +248,7 @@ $(T)/reports/back_end_summary.txt: $(T)/reports/cts_summary.txt $(T)/reports/glo
 	@cat $(T)/reports/cts_summary.txt $(T)/reports/global_route_summary.txt $(T)/reports/final_summary.txt > $@
 	@awk '/Final congestion report/ { table = 1 } table && /^Total/ { print "global_route overflow", $$NF; table = 0 }' \
 	  $(T)/logs/global_route.log >> $@
-	@grep -H '^antenna_nets\|^detail_route_violations\|^eco' $(T)/logs/global_route.log $(T)/logs/detail_route.log $(T)/logs/eco.log >> $@
+	@grep -H '^antenna_nets\|^detail_route_violations\|^eco' $(T)/logs/global_route.log $(T)/logs/detail_route.log $(T)/logs/eco.log $(T)/logs/clock_eco.log >> $@
 	@grep -h 'cells, .* via cells' $(T)/logs/gds.log | sed 's/^/gds /' >> $@
 	@echo "partition views $(PARTITION_VIEWS), partition gds $(or $(PARTITION_GDS),none)" >> $@
 	@cat $(T)/logs/*.time >> $@
@@ -243,7 +259,7 @@ graphcut-cts-report: $(T)/reports/cts_summary.txt
 graphcut-global-route: $(T)/7_global_route.odb
 graphcut-global-route-report: $(T)/reports/global_route_summary.txt
 graphcut-detail-route: $(T)/8_detail_route.odb
-graphcut-eco: $(T)/9_eco.odb
+graphcut-eco: $(T)/9_clock_eco.odb
 graphcut-final: $(T)/final/graphcut.odb $(T)/final/graphcut.gds
 graphcut-final-report: $(T)/reports/final_summary.txt
 graphcut-back-end: $(T)/reports/back_end_summary.txt

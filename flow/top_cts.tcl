@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
 read_top_views
 read_db $::env(INPUT)
 read_constraints $::env(SDC)
@@ -300,11 +301,6 @@ detailed_placement
 # channel groups of each partition pair hang on that pair's branch, so that
 # they share the most of the tree with the partitions they talk to. The
 # south band branches off in the middle channel and runs back down the gap
-proc driver_of {pin} {
-  lassign [split $pin /] name terminal
-  return [[[[[[ord::get_db_block] findInst $name] findITerm $terminal] getNet] getFirstOutput] getInst]
-}
-
 proc branch {name places loads} {
   set loads [lmap pin $loads {if {$pin eq ""} continue; set pin}]
   if {![llength $loads]} { fail "trunk buffer $name has no loads" }
@@ -370,40 +366,7 @@ detailed_placement
 # ahead of a partition pin where a group is late
 set_propagated_clock [all_clocks]
 set balance_corner [lindex $corners 0]
-# the latest rising arrival over the corners is the one at ss. The search keeps no
-# arrival at a macro's clock pin, so the partitions' comes from a path report
-proc mean_arrival {pins} {
-  set times {}
-  foreach pin $pins {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path eq "NULL" || $path eq ""} { fail "no clock arrival at [get_full_name $pin]" }
-    lappend times [sta::time_sta_ui [$path arrival]]
-  }
-  if {![llength $times]} { fail "no clock pins to balance" }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-proc macro_arrival {pin corner} {
-  set name [get_full_name $pin]
-  sta::redirect_string_begin
-  report_checks -through $pin -path_delay max -corner $corner -format full -digits 4
-  set text [sta::redirect_string_end]
-  set pattern "^\\s*\\S+\\s+(\\S+) \\^ [regsub -all {\W} $name {\\&}] "
-  if {![regexp -line $pattern $text -> time]} { fail "no clock arrival at $name in its path report" }
-  return $time
-}
-set handle [open $::env(PARTITION_VIEWS)/push_partition_$balance_corner.lib]
-set view [read $handle]
-close $handle
-set inner {}
-foreach type {min max} {
-  set start [string first "timing_type : ${type}_clock_tree_path;" $view]
-  if {$start < 0 || ![regexp -start $start {values\("([0-9.]+)"\)} $view -> value]} {
-    fail "the partition view at $balance_corner gives no $type clock tree path"
-  }
-  lappend inner $value
-}
-set inner [expr {[tcl::mathop::+ {*}$inner] / 2.0}]
+set inner [partition_inner_delay $balance_corner]
 puts [format "partition inner clock delay at %s: %.3f" $balance_corner $inner]
 
 set group_sinks {}
@@ -412,44 +375,6 @@ foreach pin [all_registers -clock_pins] {
   if {[[$inst getMaster] isBlock]} continue
   lassign [$inst getLocation] x y
   dict lappend group_sinks "[band_of $y]_[column_of $x]" $pin
-}
-
-proc delay_cells {delay} {
-  set cells {}
-  lassign [lrange $::balance_cells end-1 end] fine fine_step
-  foreach {cell step} $::balance_cells {
-    set least [expr {$cell eq $fine ? $step / 2 : $step}]
-    while {$delay > $least} {
-      lappend cells $cell
-      set delay [expr {$delay - $step}]
-    }
-  }
-  return $cells
-}
-
-proc delay_ahead {pin x y cells} {
-  set added {}
-  foreach cell $cells {
-    insert_buffer -buffer_cell $cell -buffer_name clkbuf_delay -load_pins [get_pins $pin] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    set inst [driver_of $pin]
-    $inst setSourceType TIMING
-    lappend added $inst
-  }
-  return $added
-}
-
-# the delay cell next to the root goes, and its loads move to its input
-proc remove_delay {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  set loads [lmap iterm [$output getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
-  odb::dbInst_destroy $inst
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbNet_destroy $output
 }
 
 # a group that lands late loses its last delay cell. One with none left

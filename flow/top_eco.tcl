@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
 read_top_views
 read_db $::env(INPUT)
 set ::clock_tree_built 1
@@ -21,6 +22,18 @@ foreach inst [$block getInsts] {
 
 # the changes from here on are routed incrementally
 global_route -start_incremental
+
+# the eco runs twice: the repair round (ECO_STEP repair) and then the clock
+# round (ECO_STEP clock), which balances the routed tree on parasitics
+# extracted after the first round's routing, since that routing moves the
+# tree's neighbours and with them its delays. Its repair then mends the hold
+# paths that the balance moves
+set eco_step $::env(ECO_STEP)
+if {$eco_step ni {repair clock}} { fail "ECO_STEP is $eco_step, not repair or clock" }
+set balance_nets {}
+if {$eco_step eq "clock"} {
+  set balance_nets [balance_routed_tree [lindex $corners 0]]
+}
 
 # long nets
 # the slew repair below judges the nets that it buffers by wire load models
@@ -138,6 +151,7 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+foreach name $balance_nets { dict set touched $name [$block findNet $name] }
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -145,27 +159,27 @@ dict for {name net} $touched {
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
 global_connect
 check_supplies
-if {[catch {global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt} message]} {
+if {[catch {global_route -end_incremental -congestion_report_file $out/reports/eco_${eco_step}_congestion.rpt} message]} {
   fail "global route overflows in the eco: $message"
 }
 
 set_routing_layers -signal met1-$top_layer -clock met3-$top_layer
-detailed_route -output_drc $out/reports/eco_drc.rpt -or_seed $route_seed -verbose 1
-set antenna_report $out/reports/eco_antenna.rpt
+detailed_route -output_drc $out/reports/eco_${eco_step}_drc.rpt -or_seed $route_seed -verbose 1
+set antenna_report $out/reports/eco_${eco_step}_antenna.rpt
 for {set round 0} {$round < $antenna_iterations} {incr round} {
   set antenna_nets [check_antennas -report_file $antenna_report]
   puts "antenna round $round: $antenna_nets nets"
   if {!$antenna_nets} break
   repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-  detailed_route -output_drc $out/reports/eco_drc.rpt -or_seed $route_seed -verbose 1
+  detailed_route -output_drc $out/reports/eco_${eco_step}_drc.rpt -or_seed $route_seed -verbose 1
 }
 set antenna_nets [check_antennas -report_file $antenna_report]
 puts "antenna_nets $antenna_nets"
 set violations [drt::detailed_route_num_drvs]
 puts "eco_route_violations $violations"
 
-write_db $out/9_eco.odb
-if {$violations > 0} { fail "$violations routing violations left after the eco, see $out/reports/eco_drc.rpt" }
+write_db $::env(OUTPUT)
+if {$violations > 0} { fail "$violations routing violations left after the eco, see $out/reports/eco_${eco_step}_drc.rpt" }
 # nets that diodes can't mend stay for the sign-off's antenna check to list,
 # because stopping here would discard the routed database
 if {$antenna_nets > 0} { puts "antenna: $antenna_nets nets left, see $antenna_report" }

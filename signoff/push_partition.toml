@@ -29,6 +29,16 @@ output_ns = [0.0, 7.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 
+# the scan class's func figures: its outputs run across the die to the
+# chip's scan pins at the west edge, timed there at 5.4 ns
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.1, 7.0]
+output_ns = [0.0, 9.3]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
