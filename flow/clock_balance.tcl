@@ -136,8 +136,9 @@ proc group_sinks {root} {
 # balanced to on placement estimates. On the extracted parasitics, the four
 # partition pins are first brought to the latest of them, and then each
 # group's registers to their partition's, on the mean nominal arrival (the
-# late derate taken out) at the balance corner. Delay cells go in ahead of an
-# early pin or root, and a late group loses the delay cell ahead of its root.
+# late derate taken out) at the balance corner. Delay cells go in below an
+# early pin's buffer and ahead of an early group's root, and a late group
+# loses the delay cell ahead of its root.
 # Returns the nets whose loads changed without a new cell on them
 proc balance_routed_tree {corner} {
   set block [ord::get_db_block]
@@ -158,12 +159,15 @@ proc balance_routed_tree {corner} {
   if {[dict size $roots] == 0} { fail "no group root clkbuf_group_* in the database" }
 
   # partition pins, at the fast corner: there a border input's 0.1 ns
-  # minimum leaves the partitions about 0.05 ns of difference, while at the
-  # slow corner the port skew has a few tenths to spare. The finest delay
-  # cell goes in ahead of an early pin's buffer while it brings the pin
-  # nearer the latest, one at a time
+  # minimum leaves neighbouring partitions about 0.04 ns of clock
+  # difference, while at the slow corner the port skew has a few tenths to
+  # spare. A cell ahead of a pin buffer would put a new load on the pair
+  # buffer's long net, which is then routed again and came out up to 0.1 pF
+  # different, so the pins are trimmed below their pin buffers, where only
+  # the short net to the partition pin is routed again. Each step tries
+  # every cell of trim_cells there, keeps the one that brings the pin
+  # nearest the latest pin, and the pin stops when none brings it nearer
   set fast [lindex $::corners end]
-  set fine [lindex $::balance_cells end-1]
   set pins {}
   foreach name $partitions {
     dict set pins $name [expr {[macro_arrival [get_pins $name/clk] $fast] / $derate}]
@@ -172,23 +176,27 @@ proc balance_routed_tree {corner} {
   set latest [dict get $pins $latest_name]
   dict for {name time} $pins {
     if {$name eq $latest_name} continue
-    set buffer [driver_of $name/clk]
-    lassign [$buffer getLocation] x y
+    lassign [[driver_of $name/clk] getLocation] x y
     set gap [expr {$latest - $time}]
-    set cells 0
+    set kept {}
     while {$gap > 0} {
-      set inst [lindex [delay_ahead "[$buffer getName]/A" $x $y [list $fine]] 0]
-      set now [expr {$latest - [macro_arrival [get_pins $name/clk] $fast] / $derate}]
-      if {abs($now) >= abs($gap)} {
+      set best ""
+      foreach cell $::trim_cells {
+        set inst [lindex [delay_ahead $name/clk $x $y [list $cell]] 0]
+        set now [expr {$latest - [macro_arrival [get_pins $name/clk] $fast] / $derate}]
         remove_delay $inst
-        break
+        if {$best eq "" || abs($now) < abs([lindex $best 1])} { set best [list $cell $now] }
       }
+      lassign $best cell now
+      if {abs($now) >= abs($gap)} break
+      delay_ahead $name/clk $x $y [list $cell]
+      lappend kept [string map {sky130_fd_sc_hd__ {}} $cell]
       set gap $now
-      incr cells
     }
-    set slow_gap [expr {([macro_arrival [get_pins $latest_name/clk] $corner] - [macro_arrival [get_pins $name/clk] $corner]) / $derate}]
-    puts [format "partition %s pin %+.3f from %s at %s before, %+.3f after %d delay cells; %+.3f at %s" \
-      $name [expr {$time - $latest}] $latest_name $fast [expr {-$gap}] $cells [expr {-$slow_gap}] $corner]
+    set slow_gap [expr {([macro_arrival [get_pins $latest_name/clk] $corner] \
+      - [macro_arrival [get_pins $name/clk] $corner]) / $derate}]
+    puts [format "partition %s pin %+.3f from %s at %s before, %+.3f after {%s}; %+.3f at %s" \
+      $name [expr {$time - $latest}] $latest_name $fast [expr {-$gap}] [join $kept { }] [expr {-$slow_gap}] $corner]
   }
 
   # groups, each to the partition of its column: the one nearest in x

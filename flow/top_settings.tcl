@@ -38,6 +38,10 @@ set stray_cluster 100.0
 # delay at ss, coarsest first, and the finest is added from half of it
 set balance_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 0.95 sky130_fd_sc_hd__clkdlybuf4s25_2 0.55 sky130_fd_sc_hd__clkbuf_2 0.20}
 set balance_tolerance 0.10
+# cells that trim a partition pin on the routed tree, one step each; their
+# delays into the partition pin differ by a few ps, which gives the trim
+# its resolution
+set trim_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 set balance_rounds 10
 set setup_margin 0.05
 set hold_margin 0.10
