@@ -22,7 +22,7 @@ push_partition,exceptions,4
 push_partition,hold_slack_ns,0.039166
 push_partition,period_ns,12
 push_partition,power_mw,9.20007
-push_partition,setup_slack_ns,2.09781
+push_partition,setup_slack_ns,0.484661
 push_partition,synth_cells,7563
 push_partition,timed_endpoints,14974
 push_partition,wire_length_um,303231
