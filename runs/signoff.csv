@@ -5,11 +5,11 @@ graphcut,core_area_um2,4.49372e+06
 graphcut,die_area_um2,4.54384e+06
 graphcut,excepted_endpoints,18
 graphcut,exceptions,8
-graphcut,hold_slack_ns,0.10211
-graphcut,max_delays_ns,73.3316
+graphcut,hold_slack_ns,0.022927
+graphcut,max_delays_ns,73.9251
 graphcut,period_ns,12
 graphcut,power_mw,145.307
-graphcut,setup_slack_ns,0.578281
+graphcut,setup_slack_ns,0.890543
 graphcut,synth_cells,7366
 graphcut,timed_endpoints,12915
 graphcut,wire_length_um,1.5206e+06
