@@ -8,7 +8,8 @@ first round. R15 came from a second reading of the plan, and R16 and R17
 record architecture changes made since, which were reviewed the same way.
 R18 to R22 came from a review of the first signed-off layout, and R23 from
 the review of the change that R20 asked for, read by one reviewer who had
-the requirements, the plan and the change only.
+the requirements, the plan and the change only. R24 and R25 came from the
+project's own checks on run R10.
 The last column names the test or run that covers each finding. Tests named
 there are runs of the top-level testbench (``+test=NAME``) or tests of the
 reference model (``model/test_model.py``).
@@ -177,7 +178,8 @@ reference model (``model/test_model.py``).
        of the tree is shared.
      - ``make port-skew`` at ss and ff within 1.0 ns: 0.421 ns at ff, but
        1.104 ns at ss, because the routed east pair of partition pins
-       arrives 0.17 to 0.20 ns late (run R10, open)
+       arrives 0.17 to 0.20 ns late (run R10); 0.613 ns at ss and 0.218 ns
+       at ff after the routed-tree balance of R24 (run R12)
    * - R19
      - 165 of 2,567 top registers see up to 359 ps of clock slew at tt
        against 150 ps, because flops in the SRAM gaps were hung on a leaf
@@ -241,3 +243,30 @@ reference model (``model/test_model.py``).
        is redundant (``in_ready`` is low through reset), so that mutant is
        equivalent.
      - bench (all runs)
+   * - R24
+     - On the routed layout the south groups are clocked 0.4 to 0.6 ns
+       ahead of their partitions and the east partition pins 0.2 ns behind
+       the west ones at ss (the east pair's net runs 1,850 um), so the
+       port-register skew stays at 1.104 ns (bank 2 write, run R10); the
+       tree was balanced on placement estimates only.
+     - serious
+     - A clock ECO round balances the routed tree on the parasitics of the
+       repair round's routing: the partition pins are brought together at
+       ff by a buffer between the pin buffer and the partition pin, and
+       each group to its partition at ss by delay cells ahead of its root
+       (plan, Clock tree; three trials in run R11).
+     - ``make port-skew`` at ss and ff: 0.613 and 0.218 ns;
+       ``make budget-check``, border input minimum at ff 0.022 ns over
+       its budget at worst (run R12)
+   * - R25
+     - The partition budget check fails three classes (run R10): scan
+       outputs in func reach 8.761 ns against 7.0, because they cross the
+       die to the chip's scan pins, and the control and border input
+       minimum at ff is 0.070 and 0.076 ns against 0.1, because
+       ``u_partition2`` is clocked 0.07 ns after ``u_partition1`` there.
+     - minor
+     - The scan class gets a func output figure of its own, 9.3 ns,
+       derived in the plan (Timing budgets); the partition pins are
+       balanced at ff by R24.
+     - ``make budget-check``, passing in both modes at ss and ff; scan
+       outputs 8.596 ns against 9.3 (run R12)

@@ -68,7 +68,10 @@ symmetric tree over the four partition clock pins in the bank channel. The
 top's registers are grouped by band (south of, between and north of the
 SRAM rows) and by column, each group under a tree of its own, and delay
 cells ahead of each group root bring its mean arrival at ss within 0.1 ns
-of its own partition's registers. Flops in an SRAM gap or on a branch net,
+of its own partition's registers. After routing, a clock ECO round
+balances the routed tree again: a buffer between a partition's pin buffer
+and its clock pin brings the four partition pins within 0.025 ns at ff, and
+the group delay cells are set once more on the extracted parasitics. Flops in an SRAM gap or on a branch net,
 and every SRAM clock pin, get a leaf buffer of their own.
 
 The port budgets count from the mean clock arrival at the top's registers,
@@ -78,7 +81,7 @@ must therefore reach ``clk`` one mean insertion delay ahead of the
 neighbor's stream registers, so that both sides see the edge together. Any
 difference between the two comes out of the port budgets.
 
-The figures come from the final layout of run R09, signed off in run R10.
+The figures come from the final layout of run R12 (release 1.0).
 The trunk down to the middle channel is shared by every register. Below
 it, the partition tree with the partitions' own trees and the top's groups
 with their delay cells are not shared, and the 5% derate on that part is
@@ -89,15 +92,15 @@ Figure                          Value                                  Source
 =============================== ====================================== =============
 period, func and shift          12.0 ns (83.3 MHz) and 50.0 ns         specification
 uncertainty, setup and hold     0.36 ns and 0.05 ns                    specification
-pin to top registers, ss        mean 5.848 ns, 5.452 to 6.157 ns       run R09
-pin to top registers, tt        mean 3.394 ns (sign-off)               run R10
-pin to top registers, ff        mean 2.330 ns, 2.155 to 2.478 ns       run R09
-latency and skew at ss          6.03 ns and 0.72 ns (sign-off)         run R10
-port registers, from mean       0.404 ns at ss, 0.139 ns at ff         run R10
-partition clock pins, ss        3.356, 3.355, 3.526 and 3.554 ns       run R09
-partition inner clock path, ss  2.577 to 2.688 ns                      run R09
-clock-pin slew at tt            116 ps at worst                        run R10
-port-register skew, own check   1.104 ns at ss, 0.421 ns at ff         run R10
+pin to top registers, ss        mean 6.144 ns, 5.993 to 6.308 ns       run R12
+pin to top registers, ff        mean 2.436 ns, 2.350 to 2.534 ns       run R12
+latency and skew at ss          6.32 ns and 0.66 ns (sign-off)         run R12
+port registers, from mean       0.137 ns (sign-off)                    run R12
+partition registers, mean, ff   2.374, 2.371, 2.357 and 2.378 ns       run R12
+partition registers, mean, ss   6.375, 6.368, 6.317 and 6.362 ns       run R12
+partition inner clock path, ss  2.577 to 2.688 ns                      run R12
+clock-pin slew at tt            116 ps at worst                        run R12
+port-register skew, own check   0.613 ns at ss, 0.218 ns at ff         run R12
 =============================== ====================================== =============
 
 Power
@@ -118,9 +121,9 @@ Item               Value                                            Source
 met5 straps        1.6 um at 27.2 um pitch, 52 VPWR and 53 VGND     run R09
 met4 straps        1.6 um at 27.14 um pitch                         run R09
 IR-drop limit      3% a rail, 2.0% top and 1.0% partition           specification
-IR drop, top       0.43% (7.7 mV)                                   run R10
-IR drop, partition 0.013%                                           run R10
-power              145.3 mW at tt in the workload, SRAMs at 6 mW    run R10
+IR drop, top       0.43% (7.7 mV)                                   run R12
+IR drop, partition 0.013%                                           run R12
+power              145.4 mW at tt in the workload, SRAMs at 6 mW    run R12
 ================== ================================================ =============
 
 Reset
@@ -164,8 +167,8 @@ Item                      Value                                     Source
 chains                    8 at the top, 2 in each partition         specification
 shift clock               50.0 ns, scan_en = 1, test_mode = 1       specification
 shift input, output delay 20.0 ns (40%), 22.5 ns (45%) at the top   specification
-flops on the chains       17,324                                    run R10
-shift simulation          every chain passes on the final netlists  run R10
+flops on the chains       17,324                                    run R12
+shift simulation          every chain passes on the final netlists  run R12
 ========================= ========================================= =============
 
 Stream handshake
@@ -189,7 +192,7 @@ Figure                    Value                                        Source
 beats in a tile           2,000 (a first-pixel beat and 1,999 pixels)  interface
 words out per tile        a status word and 32 label words             interface
 beats held at the input   at most 1                                    interface
-sweep length              1,055 cycles (limit 1,100)                   run R10
+sweep length              1,055 cycles (limit 1,100)                   run R12
 ========================= ============================================ =========
 
 Top I/O budgets
@@ -207,11 +210,11 @@ Figure                      func                         shift            Source
 input delay, max and min    4.8 and 0.0 ns               20.0 and 0.0 ns  specification
 output delay, max and min   5.4 and 0.0 ns               22.5 and 0.0 ns  specification
 rst_n into the synchronizer mean + 11.64 ns              mean + 49.64 ns  specification
-worst setup, flat, ss       +0.736 ns at scan_out[7]     +21.636 ns       run R10
-worst hold, flat, ff        +0.102 ns at an SRAM address +0.102 ns        run R10
+worst setup, flat, ss       +0.890 ns at scan_out[7]     +21.790 ns       run R12
+worst hold, flat, ff        +0.023 ns in the unloader    +0.023 ns        run R12
 =========================== ============================ ================ =============
 
-The worst stream input has +1.800 ns of flat setup at ss (``out_ready``),
+The worst stream input has +2.326 ns of flat setup at ss (``out_ready``),
 and every ``in_data`` bit goes straight into a register.
 
 SRAM timing estimates
@@ -230,18 +233,19 @@ views does not rest on the view.
 Open items
 ----------
 
-Both levels give SIGNOFF PASS (run R10). These targets of the project's
-own checks stay open, so the block is not released.
+Both levels give SIGNOFF PASS in ``signoff run --release`` (run R12,
+release 1.0), and every project script passes. What stays open or thin:
 
 ================== ====================================================================== ===
 Item               State                                                                  Run
 ================== ====================================================================== ===
-port-register skew 1.104 ns at ss (limit 1.0 ns) from bank 2 and partition 3 into south   R10
-                   registers, because the east pair of partition pins arrives 0.17 to
-                   0.20 ns late on the routed tree; 0.421 ns at ff
-partition budgets  scan out in func 8.761 ns (7.0); control and border input minimum      R10
-                   0.070 and 0.076 ns (0.1) at ff; every path has positive flat slack
-clean build        ``make signoff`` has not run as one command from a clean checkout      R10
-DRC density        not checked by the deck                                                R10
+top hold at ff     +0.023 ns, ``u_unloader.hold_data[0]_reg`` to                          R12
+                   ``u_unloader.out_data[0]_reg/SCD``; the ECO's hold repair works to
+                   0.05 ns on its own estimate
+scan inputs, func  use 6.907 ns of the common 7.0 ns, since they cross the die from the   R12
+                   chip's scan pins; a figure of their own would give them room
+make signoff       ended on the record check after figures moved; not yet seen to end in  R12
+                   SIGNOFF PASS in one command since the records
+DRC density        not checked by the deck                                                R12
 SRAM timing        typical view only (SRAM timing estimates)                              \-
 ================== ====================================================================== ===

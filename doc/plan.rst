@@ -459,6 +459,23 @@ the part of the tree that a top register and a partition register do not
 share, together with the partition's own tree, so the 5% derate on that
 part is paid on every path across the boundary.
 
+Routing moves these arrivals: on the routed layout of run R09 the south
+groups came out 0.4 to 0.6 ns ahead of their partitions, and the pair
+buffer of the east pair drove a 1.85 mm net (0.8 mm for the west pair),
+which put the east partition pins 0.2 ns behind the west ones at ss. So
+the tree is balanced once more on the routed database, in a clock ECO
+round after the repair round, on parasitics extracted from the repair
+round's routing (that routing moves the tree's neighbours, and a pair net
+changed by 0.1 pF between the two extractions). First the four partition
+pins are brought together at ff, where a border input's 0.1 ns minimum
+budget leaves neighbouring partitions about 0.04 ns: a buffer goes in
+between an early pin's buffer and the partition pin, chosen from
+clkbuf_16, clkbuf_8, clkbuf_4 and clkbuf_2 as the one that lands nearest
+the latest pin, so that the long pair nets are not routed again. Then
+each group is brought to its own partition's pin arrival plus the inner
+clock path at ss, within 0.1 ns, by delay cells ahead of its root. The
+repair that follows mends the hold paths that the balance moves.
+
 A flop that the tree builder leaves on a branch net, and a flop placed in
 an SRAM gap, gets a leaf buffer of its own beside it, fed where its old
 leaf was fed. Each SRAM clock pin gets one too. So no leaf runs into an
@@ -550,27 +567,21 @@ ports must have timed paths in func mode and the scan ports in shift mode.
 ``u_partition0`` and the east ports of ``u_partition3`` must be tied or
 open.
 
-On the routed layout of run R09 (run R10) every class keeps its budget
-but three.
+On the routed layout of run R09 (run R10) three classes missed their
+budget: the scan outputs in func (8.761 ns against 7.0, before the class
+had a figure of its own), and the control and border input minimum at ff
+(0.070 and 0.076 ns against 0.1), because ``u_partition2`` was clocked
+0.07 ns after ``u_partition1`` there. With the scan figure above and the
+partition pins balanced at ff on the routed tree (Clock tree), every port
+of the four instances keeps its budget on the release layout (run R12).
+The smallest margins are those of the border and control input minimum at
+ff (0.022 ns on ``u_partition3/west_push_in[4]``, 0.024 ns on
+``u_partition2/ctl_start``, 0.030 ns on ``u_partition1/east_push_in[8]``),
+where the partitions' clocks differ by up to 0.021 ns, and the scan inputs
+in func at ss (6.907 ns against 7.0 on ``u_partition0/scan_in[1]``); the
+scan outputs in func reach 8.596 ns against 9.3.
 
-============ ================ ============================== ====== ======
-Mode, corner Class, side      Worst port                     Figure Budget
-============ ================ ============================== ====== ======
-func, ss     ``scan_`` out    u_partition3/scan_out[0]       8.761  7.0
-func, ff     ``ctl_`` in min  u_partition2/ctl_start         0.070  0.1
-func, ff     ``west_`` in min u_partition2/west_push_in[4]   0.076  0.1
-============ ================ ============================== ====== ======
-
-In func mode ``scan_out`` runs across the die to the chip's scan pins at
-the west edge, which the top constrains at 5.4 ns, so the scan class needs
-an output figure of its own there, about 9.0 ns. The partition's own paths
-to ``scan_out`` have 2.8 ns of slack at 7.0 ns, so it would close against
-it. Changing a func-mode figure moves the partition's placement, and that
-is left to the next pass. The two minimum misses come from the routed
-partition tree: ``u_partition2`` is clocked 0.07 ns after ``u_partition1``
-at ff, and the 0.1 ns minimum has no share for it. Every one of these paths
-has positive flat slack. The scan class takes 28 ns in shift mode, because
-its inputs come from the top's negative-level lockup latches half a period
+The scan class takes 28 ns in shift mode, because its inputs come from the top's negative-level lockup latches half a period
 late (25.8 ns on run R07) and its outputs cross the die ahead of the chip's
 22.5 ns (26.3 ns), and that figure holds on run R09. The outside load of
 an output at ss is 6 to 170 fF, with medians of 25 to 50 fF for the bank,

@@ -128,3 +128,23 @@ means the stage was not reached.
      - 0
      - \-
      - r10_signoff.rst
+   * - R11
+     - graphcut
+     - clock ECO round on R09's routed top (three trials)
+     - +0.890 (flat, trial 3)
+     - 0
+     - +0.023 (flat)
+     - \-
+     - 0
+     - \-
+     - r11_clock_eco_trials.rst
+   * - R12
+     - both
+     - make signoff from an empty build, records, release runs
+     - +0.891 (top), +0.485 (partition)
+     - 0
+     - +0.023 (top), +0.039 (partition)
+     - 0
+     - 0
+     - 155,082 (top cells)
+     - r12_release.rst
