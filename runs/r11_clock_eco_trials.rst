@@ -1,7 +1,7 @@
 R11: clock balance on the routed tree, three trials on the layout of run R09
 ============================================================================
 
-Each trial ran the ECO script by hand, at four threads, on a copy of the
+Each trial ran the ECO script outside make, at four threads, on a copy of the
 routed top of run R09 (the partition of run R09 beside it, built with the
 earlier scan budget), then the finish stage, extraction at ss and ff, and
 the project's flat timing, port-skew and budget scripts with the budgets of
