@@ -136,6 +136,9 @@ PARTITION_VIEWS ?= $(P)/views
 # clock tree, routing, final layout and views of the partition
 include flow/back_end.mk
 
+# release 1.1, the tile identifier eco on the 1.0 top
+include flow/tile_id.mk
+
 # flat timing across both levels
 include flow/flat.mk
 include flow/handoff.mk
@@ -154,21 +157,25 @@ check-floorplan-targets: $(P)/reports/place_summary.txt $(TOP_ODB)
 	  --top $(TOP_ODB)
 
 # south edge against the neighbor block's pin list
+CHECKS_OUT ?= $(BUILD)/checks
 check-south-edge: $(TOP_ODB)
-	$(ORPYTHON) flow/checks/south_edge_order.py --odb $(TOP_ODB) --order tests/cases/south_edge_pins.txt --table $(BUILD)/checks/south_edge_pins.rst
+	@mkdir -p $(CHECKS_OUT)
+	$(ORPYTHON) flow/checks/south_edge_order.py --odb $(TOP_ODB) --order tests/cases/south_edge_pins.txt --table $(CHECKS_OUT)/south_edge_pins.rst
 
 # routed clock leaves of the top: none runs into an sram row, longest first
-check-clock-leaves: $(T)/final/graphcut.odb
-	@mkdir -p $(BUILD)/checks
-	$(ORPYTHON) flow/checks/clock_leaves.py --odb $< --report $(BUILD)/checks/clock_leaves.rpt
+CLOCK_LEAVES_ODB ?= $(T)/final/graphcut.odb
+check-clock-leaves: $(CLOCK_LEAVES_ODB)
+	@mkdir -p $(CHECKS_OUT)
+	$(ORPYTHON) flow/checks/clock_leaves.py --odb $< --report $(CHECKS_OUT)/clock_leaves.rpt
 
 # sign-off runs for ci
 TOP_EARLY ?= $(BUILD)/graphcut/synth/graphcut.v
 SIGNOFF_ONLY := lock,design,bench,coverage,mutants
 
-ci-signoff-sources:
+ci-signoff-sources: tile-id-sources
 	signoff run -j 4 signoff/graphcut.toml --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff/ci_graphcut
 	signoff run -j 4 signoff/push_partition.toml --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff/ci_push_partition
+	signoff run -j 4 signoff/graphcut_tile_id.toml --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff/ci_graphcut_tile_id
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -179,27 +186,34 @@ ci-early: $(P)/reports/place_summary.txt $(TOP_EARLY)
 
 ci: ci-signoff-sources ci-model reset-xcheck check-latency push_partition-report ci-early check-floorplan-targets check-south-edge scan-shift
 
-# sign-off of both levels from the routed databases: the command at each
-# level, then the project's own scripts on the final layouts. Every step
-# runs, and the target fails if any of them did
+# sign-off of both levels from the routed databases, and of the eco: the
+# command at each level, then the project's own scripts on both top layouts.
+# Every step runs, and the target fails if any of them did
 SIGNOFF_OUT := $(BUILD)/signoff
 FINAL_CHECKS := TOP_ODB=$(T)/final/graphcut.odb SCAN_PARTITION_ODB=$(P_FINAL)/push_partition.odb \
   SCAN_TOP_ODB=$(T)/final/graphcut.odb SCAN_OUT=$(BUILD)/scan_final
-# the top's sign-off, which needs the partition's report for its lvs, runs
-# beside the project's own checks
-signoff: push_partition-back-end graphcut-back-end graphcut-views handoff
+PROJECT_CHECKS := flat-timing budget-check scan-shift reset-xcheck check-latency check-floorplan-targets \
+  check-south-edge check-clock-leaves
+# the tops' sign-off runs need the partition's report for their lvs and
+# levels checks, and run beside the project's own checks
+signoff: push_partition-back-end graphcut-back-end graphcut-views tile-id-eco tile-id-views handoff
 	@status=0; \
 	signoff run -j 4 signoff/push_partition.toml --out $(SIGNOFF_OUT)/push_partition || status=1; \
 	signoff run -j 4 signoff/graphcut.toml --out $(SIGNOFF_OUT)/graphcut > $(BUILD)/signoff_graphcut.log 2>&1 & top=$$!; \
-	for target in flat-timing budget-check scan-shift reset-xcheck check-latency check-floorplan-targets check-south-edge check-clock-leaves; do \
+	signoff run -j 4 signoff/graphcut_tile_id.toml --out $(SIGNOFF_OUT)/graphcut_tile_id > $(BUILD)/signoff_graphcut_tile_id.log 2>&1 & eco=$$!; \
+	for target in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target $(FINAL_CHECKS) || { status=1; echo "FAIL $$target"; }; \
 	done; \
+	for target in $(PROJECT_CHECKS) tile-id-paths; do \
+	  $(MAKE) --no-print-directory $$target $(E_CHECKS) || { status=1; echo "FAIL $$target on the eco layout"; }; \
+	done; \
 	wait $$top || status=1; \
-	cat $(BUILD)/signoff_graphcut.log; \
+	wait $$eco || status=1; \
+	cat $(BUILD)/signoff_graphcut.log $(BUILD)/signoff_graphcut_tile_id.log; \
 	exit $$status
 
 clean:
-	rm -rf $(P) $(BUILD)/graphcut $(VIEWS) $(BUILD)/signoff/ci_*
+	rm -rf $(P) $(BUILD)/graphcut $(E) $(VIEWS) $(BUILD)/signoff/ci_*
 
 .PHONY: all views clean ci signoff ci-signoff-sources ci-model ci-early check-floorplan-targets check-south-edge check-clock-leaves \
   synth-push_partition synth-graphcut push_partition-synth push_partition-floorplan push_partition-pdn \

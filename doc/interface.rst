@@ -36,14 +36,17 @@ comes from a register and holds while ``out_valid`` is high and
 Input beats
 -----------
 
-The kind of an input beat is in bits [63:56]. Bits [55:48] are ignored.
+The kind of an input beat is in bits [63:56]. Bits [55:48] of a
+first-pixel beat hold the tile identifier, and they are ignored in every
+other kind of beat.
 
 ====== ================= ===================================================
 Kind   Name              Payload
 ====== ================= ===================================================
 0x01   pixel             [7:0] c(N), [15:8] c(E), [23:16] c(S),
                          [31:24] c(W), [39:32] source s, [47:40] sink t
-0x02   first pixel       as pixel; starts a tile
+0x02   first pixel       as pixel, and [55:48] tile identifier; starts a
+                         tile
 0x10   config write      [47:40] register address, [15:0] value
 0x11   config read       [47:40] register address
 other  (none)            accepted and dropped, with no response
@@ -85,8 +88,12 @@ Bits        Field
 [32]        converged
 [33]        malformed: the tile was cut short; no label words follow
 [47:36]     length of one sweep in cycles, or 0 when no sweep ran
+[55:48]     tile identifier, from the tile's first-pixel beat
 other       0
 =========== =================================================================
+
+Every status word carries its tile's identifier, whether the tile
+converged, stopped on its budget or was malformed.
 
 Label words: word w, bit b holds the label of pixel 64 w + b in raster
 order (1 = defect, 0 = background). There are ceil(4 R C / 64) words, 32 at
@@ -122,9 +129,10 @@ The loader registers every beat at the pins and decodes it in the cycle
 after its transfer, or, for a held beat, once the input is released.
 ``in_ready`` is therefore still high in the cycle in which one of these
 beats is decoded, and a beat transferred in that cycle is held at the
-input. The held beat is decoded, in order, once the word that the first
-beat waits for has been accepted. At most one beat is held, and a source
-that offers no beat in that cycle simply waits with ``in_ready`` low.
+input. The held beat is decoded, in order and with its identifier, once
+the word that the first beat waits for has been accepted. At most one beat
+is held, and a source that offers no beat in that cycle simply waits with
+``in_ready`` low.
 
 Outside a tile, pixel beats are dropped; after a reset the input realigns
 on the next first-pixel beat.
@@ -137,8 +145,10 @@ Case                                            Outcome
 =============================================== ============================
 first-pixel beat in mid-tile                    the partial tile ends: a
                                                 status word with malformed
-                                                = 1 and no labels; the beat
-                                                starts a new tile
+                                                = 1, the partial tile's
+                                                identifier and no labels;
+                                                the beat starts a new tile
+                                                in the same cycle
 configuration beat in mid-tile                  dropped, no response; the
                                                 tile goes on
 unknown kind in mid-tile                        dropped; the tile goes on
@@ -184,3 +194,16 @@ relabel or sweep               the tile is dropped
 unload                         the rest of the tile's output is dropped
 configuration response pending the response is dropped
 ============================== =============================================
+
+The identifier registers are not reset. Every status word follows the
+first-pixel beat of its own tile, which loads the identifier, so a status
+word never carries an identifier from before a reset.
+
+Release 1.0
+-----------
+
+This manual describes release 1.1. Release 1.0 reserved bits [55:48] of
+every input beat and ignored them, and its status word had 0 in bits
+[55:48]. Label and response words, the registers and all latencies are the
+same in both releases, so release 1.0 behaves as release 1.1 does with
+identifier 0 on every tile.

@@ -642,3 +642,93 @@ setup at ss from ``in_data[61]`` through the decode into ``in_ready``. The
 change was reviewed as row R23 records. Later changes are to the flow, the
 constraints, the tests and the checks. An RTL change from here on needs a
 reason from a report, a review row or a failing test.
+
+Release 1.1: tile identifier
+----------------------------
+
+Release 1.1 returns the tile identifier that the upstream pipeline puts in
+bits [55:48] of every first-pixel beat. The status word of a tile carries
+it in its bits [55:48], and the malformed status word of a cut-short tile
+carries the identifier of that tile, never that of the beat that cut it
+(the interface specification, Beats and Status word). The change is made
+as an ECO on the routed release 1.0 top. The partitions, SRAMs, outline,
+pins, power grid and clock tree structure are those of release 1.0, and the
+partition's 1.0 sign-off stands.
+
+Three registers of eight bits are added to the loader.
+
+======================== ================================================= ==========================
+Register                 Loads                                             Placed
+======================== ================================================= ==========================
+``pin_tile_id``          with the rest of the beat, so a held beat keeps   by the loader's pin
+                         its identifier                                    registers
+``tile_id``              when a first-pixel beat starts a tile             in the loader
+``report_tile_id``       when a tile ends, at its last pixel or when it is between the loader and the
+                         cut short                                         unloader
+======================== ================================================= ==========================
+
+A cut-short tile ends at the edge where ``tile_id`` takes the next tile's
+identifier, and ``report_tile_id`` loads the old one at that same edge. The
+malformed status word is loaded into the unloader's hold register two edges
+later. A normal tile's status word comes after its compute, while the
+loader holds its input, so ``tile_id`` and ``report_tile_id`` cannot change
+before it. The identifier registers have no reset, because every status
+word follows the first-pixel beat of its own tile.
+
+The unloader's hold register takes ``report_tile_id`` into bits [55:48]
+with a status word. In release 1.0 those bits load 0 with a status or
+response word and a label word's bits otherwise, so the 1.1 input of each
+bit is the 1.0 input or'ed with ``status_valid`` and the identifier bit.
+Each bit gets one ``a21o`` cell ahead of its flop, and no 1.0 cell is
+replaced.
+
+ECO method
+~~~~~~~~~~
+
+The RTL and testbench change is the patch ``eco/tile_id.patch``, which the
+build applies to a copy of ``rtl/`` and ``tb/``. The patched RTL is
+synthesized with the 1.0 script. Its 24 new registers are found by name
+against the 1.0 netlist, and their fan-in cones, 32 gates, are copied into
+the 1.0 database up to the registers and ports that both netlists share.
+The new registers keep the names that synthesis gives them, so equivalence
+against the patched netlist proves them register by register. Each is the
+scan flop that the 1.0 floorplan swapped in for its type.
+
+The stages, each a database of its own:
+
+1. The fill is removed, and the new cells are placed at the centroid of the
+   cells that they connect to and legalized into free sites, with every 1.0
+   cell locked. Each new flop joins the clock leaf and the scan enable of the
+   nearest 1.0 register. The eight new inputs get a port buffer each.
+2. Three new flops go into each of the eight top chains, between two 1.0
+   flops that the chain joins directly. Each group of three goes to the chain
+   whose hop it lengthens least. A chain's first and last hop and its lockup
+   latches are not changed, because the func-mode scan input path has little
+   margin left.
+3. The new and changed nets are routed, with antenna repair.
+4. Hold and slew are repaired on parasitics extracted from that routing. All
+   cells are kept from resizing, so the repair adds buffers only, and the new
+   buffers are routed.
+5. Fill, the final database, extraction, GDS and the hand-off views.
+
+ECO goals
+~~~~~~~~~
+
+The ECO's own sign-off configuration holds the frozen figures to goals:
+at most 150 cells added, at most 24 removed, none moved, and a bound on the
+nets that are routed again.
+
+The new logic is 24 flops, 32 gates, 8 ``a21o`` cells and 8 port buffers,
+72 cells, which leaves 78 for hold buffers, antenna diodes and scan
+repeaters. No 1.0 cell is removed.
+
+The bound on rerouted nets was set before the first ECO run, from the
+edits as the ECO's first step writes them on the 1.0 layout. They make 72
+new nets and change the pins of 54 release 1.0 nets: the outputs of the 23
+registers that the copied cones start from, the eight hold register inputs,
+the ``status_valid`` buffer net that feeds the new ``a21o`` cells, three
+clock leaves, the scan enable nets of the new flops, and the 1.0 scan links
+that the new flops cut into. That is 126 nets. About 20 more come with hold
+buffers, repeaters and diodes on the new nets, and the detailed router
+reroutes some neighbours of the changed wires. The bound is 200 nets, which
+allows about 50 such neighbours.

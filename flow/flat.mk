@@ -7,15 +7,16 @@ FLAT_MODES := func shift
 # netlists and parasitics of both levels
 # CORNER in a spef name stands for the corner, and an empty name leaves that
 # level without parasitics, as for a placed netlist.
+FLAT_TOP_ODB ?= $(T)/final/graphcut.odb
 FLAT_TOP_NETLIST ?= $(T)/final/graphcut.v
 FLAT_TOP_SPEF ?= $(FLAT)/graphcut_CORNER.spef
 FLAT_PARTITION_NETLIST ?= $(P_FINAL)/push_partition.v
 FLAT_PARTITION_SPEF ?= $(P_FINAL)/push_partition_CORNER.spef
 
 define flat_extraction
-$(FLAT)/graphcut_$(1).spef: flow/extract.tcl $(T)/final/graphcut.odb
+$(FLAT)/graphcut_$(1).spef: flow/extract.tcl $(FLAT_TOP_ODB)
 	@mkdir -p $(FLAT)
-	$$(call run,$(T_ENV) INPUT=$(T)/final/graphcut.odb SPEF=$$@ \
+	$$(call run,$(T_ENV) INPUT=$(FLAT_TOP_ODB) SPEF=$$@ \
 	  RULES=$(RCX_RULES).$(call rc_of,$(1)).calibre $(OPENROAD) flow/extract.tcl,$(FLAT)/logs/extract_$(1).log)
 endef
 $(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_extraction,$(corner))))
@@ -84,4 +85,20 @@ budget-check:
 flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner).pass)) port-skew
 	@for report in $(patsubst %.pass,%.rpt,$(filter %.pass,$^)); do echo "== $$report"; sed -n '1,6p' $$report; done
 
-.PHONY: flat-timing port-skew budget-check
+# paths through the tile identifier logic of the eco layout, and the clock
+# at its flops
+define tile_id_paths
+$(FLAT)/tile_id_paths_$(1).pass: flow/checks/tile_id_paths.tcl constraints/graphcut_func.sdc $(SRAM_LIB) $(FLAT_TOP_NETLIST) \
+  $(subst CORNER,$(1),$(FLAT_TOP_SPEF)) $(FLAT_PARTITION_NETLIST) $(subst CORNER,$(1),$(FLAT_PARTITION_SPEF))
+	$$(call run,CORNER=$(1) REPORT=$(FLAT)/tile_id_paths_$(1).rpt SRAM_LIB=$(SRAM_LIB) \
+	  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(subst CORNER,$(1),$(FLAT_PARTITION_SPEF)) \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(subst CORNER,$(1),$(FLAT_TOP_SPEF)) \
+	  sta -no_init -exit flow/checks/tile_id_paths.tcl,$(FLAT)/logs/tile_id_paths_$(1).log)
+	@touch $$@
+endef
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call tile_id_paths,$(corner))))
+
+tile-id-paths: $(foreach corner,$(FLAT_CORNERS),$(FLAT)/tile_id_paths_$(corner).pass)
+	@for report in $(^:.pass=.rpt); do echo "== $$report"; cat $$report; done
+
+.PHONY: flat-timing port-skew budget-check tile-id-paths

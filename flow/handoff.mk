@@ -22,6 +22,12 @@ $(eval $(call handoff_session,graphcut,shift,$(T_ENV) INPUT=$(T)/final/graphcut.
   SPEF=$(T_HANDOFF)/graphcut_ss_100C_1v60.spef, \
   $(T_COMMON) $(T_SDC) $(PARTITION_FILES) $(T)/final/graphcut.odb $(T_HANDOFF)/graphcut_ss_100C_1v60.spef))
 
+$(HANDOFF_SESSIONS)/graphcut_tile_id_shift/views/graphcut.sdc: flow/views.tcl flow/top_views.tcl constraints/graphcut_shift.sdc \
+  $(T_COMMON) $(T_SDC) $(PARTITION_FILES) $(E)/final/graphcut.odb $(E_HANDOFF)/graphcut_ss_100C_1v60.spef
+	$(call run,$(E_ENV) INPUT=$(E)/final/graphcut.odb MACRO_LIBS="$(SRAM_LIB) $(PARTITION_VIEWS)/push_partition_ss_100C_1v60.lib" \
+	  SPEF=$(E_HANDOFF)/graphcut_ss_100C_1v60.spef OUT=$(HANDOFF_SESSIONS)/graphcut_tile_id_shift \
+	  SDC=constraints/graphcut_shift.sdc CORNER=ss_100C_1v60 WRITE_LEF=1 $(OPENROAD) flow/top_views.tcl,$(HANDOFF_SESSIONS)/logs/graphcut_tile_id_shift.log)
+
 # NAME=SOURCE for each file of a level
 HANDOFF_push_partition := push_partition.gds=$(P_FINAL)/push_partition.gds \
   push_partition.lef=$(P_VIEWS)/push_partition.lef push_partition.v=$(P_FINAL)/push_partition.v \
@@ -34,13 +40,20 @@ HANDOFF_graphcut := graphcut.gds=$(T)/final/graphcut.gds \
     graphcut_$(corner).spef=$(T_HANDOFF)/graphcut_$(corner).spef) \
   graphcut_func.sdc=$(T_HANDOFF)/views/graphcut.sdc graphcut_shift.sdc=$(HANDOFF_SESSIONS)/graphcut_shift/views/graphcut.sdc
 
+# release 1.1 goes beside 1.0, with the same names
+HANDOFF_graphcut_tile_id := graphcut.gds=$(E)/final/graphcut.gds \
+  graphcut.lef=$(E_HANDOFF)/views/graphcut.lef graphcut.v=$(E)/final/graphcut.v \
+  $(foreach corner,$(HANDOFF_CORNERS),graphcut_$(corner).lib=$(E_HANDOFF)/views/graphcut_$(corner).lib \
+    graphcut_$(corner).spef=$(E_HANDOFF)/graphcut_$(corner).spef) \
+  graphcut_func.sdc=$(E_HANDOFF)/views/graphcut.sdc graphcut_shift.sdc=$(HANDOFF_SESSIONS)/graphcut_tile_id_shift/views/graphcut.sdc
+
 define handoff_level
 $(HANDOFF)/$(1)/manifest.txt: flow/handoff.py $(foreach pair,$(HANDOFF_$(1)),$(lastword $(subst =, ,$(pair))))
 	python3 flow/handoff.py $(HANDOFF)/$(1) $(HANDOFF_$(1))
 endef
-$(foreach level,push_partition graphcut,$(eval $(call handoff_level,$(level))))
+$(foreach level,push_partition graphcut graphcut_tile_id,$(eval $(call handoff_level,$(level))))
 
-handoff: $(HANDOFF)/push_partition/manifest.txt $(HANDOFF)/graphcut/manifest.txt
+handoff: $(HANDOFF)/push_partition/manifest.txt $(HANDOFF)/graphcut/manifest.txt $(HANDOFF)/graphcut_tile_id/manifest.txt
 	@cat $^
 
 .PHONY: handoff

@@ -30,6 +30,7 @@ HEIGHT_SENTINEL = 8191
 EXCESS_LIMIT = 1275
 RESIDUAL_MAX = 510
 COUNT_MAX = 65535
+TILE_ID_MAX = 255
 
 KIND_PIXEL = 0x01
 KIND_FIRST_PIXEL = 0x02
@@ -359,19 +360,26 @@ def sweep_serial(tile, order=None):
 
 # tile schedule and output words
 
-def status_word(sweeps=0, relabels=0, converged=False, malformed=False, sweep_cycles=None):
+def check_tile_id(tile_id):
+    if not 0 <= tile_id <= TILE_ID_MAX:
+        raise ValueError(f"tile identifier {tile_id} outside 0..{TILE_ID_MAX}")
+    return tile_id
+
+
+def status_word(sweeps=0, relabels=0, converged=False, malformed=False, sweep_cycles=None, tile_id=0):
     cycles = SWEEP_CYCLES if sweep_cycles is None else sweep_cycles
     word = min(sweeps, COUNT_MAX)
     word |= min(relabels, COUNT_MAX) << 16
     word |= int(converged) << 32
     word |= int(malformed) << 33
     word |= (cycles if sweeps else 0) << 36
+    word |= check_tile_id(tile_id) << 48
     word |= TAG_STATUS << 56
     return word
 
 
-def malformed_word():
-    return (TAG_STATUS << 56) | (1 << 33)
+def malformed_word(tile_id=0):
+    return (TAG_STATUS << 56) | (check_tile_id(tile_id) << 48) | (1 << 33)
 
 
 def label_words(heights, strip_columns=None):
@@ -397,6 +405,7 @@ class TileResult:
     local_relabels: int
     saturated_relabels: int
     geometry: Geometry = field(repr=False)
+    tile_id: int = 0
 
     @property
     def defects(self):
@@ -408,9 +417,10 @@ class TileResult:
 
 
 def run_tile(pixels, sweep_budget=SWEEP_BUDGET_RESET, relabel_interval=RELABEL_INTERVAL_RESET,
-             strip_columns=None):
+             strip_columns=None, tile_id=0):
     if not 0 <= sweep_budget <= COUNT_MAX or not 0 <= relabel_interval <= COUNT_MAX:
         raise ValueError("register values are 16 bits")
+    check_tile_id(tile_id)
     tile = load(pixels, strip_columns)
     passes = [global_relabel(tile)]
     active_counts = []
@@ -432,7 +442,7 @@ def run_tile(pixels, sweep_budget=SWEEP_BUDGET_RESET, relabel_interval=RELABEL_I
     heights = tile.heights()
     sweeps = len(active_counts)
     return TileResult(
-        status=status_word(sweeps, len(passes), converged),
+        status=status_word(sweeps, len(passes), converged, tile_id=tile_id),
         labels=label_words(heights, tile.geometry.strip_columns),
         converged=converged,
         sweeps=sweeps,
@@ -444,16 +454,19 @@ def run_tile(pixels, sweep_budget=SWEEP_BUDGET_RESET, relabel_interval=RELABEL_I
         local_relabels=tile.local_relabels,
         saturated_relabels=tile.saturated_relabels,
         geometry=tile.geometry,
+        tile_id=tile_id,
     )
 
 
 # input beats
 
-def pixel_beat(n, e, s, w, src, snk, first=False):
+def pixel_beat(n, e, s, w, src, snk, first=False, tile_id=0):
+    """tile_id goes in bits [55:48], which the engine reads on a first-pixel beat only."""
     values = (n, e, s, w, src, snk)
     if any(not 0 <= value <= 255 for value in values):
         raise ValueError(f"bad pixel {values}")
     beat = (KIND_FIRST_PIXEL if first else KIND_PIXEL) << 56
+    beat |= check_tile_id(tile_id) << 48
     for position, value in enumerate(values):
         beat |= value << (8 * position)
     return beat
@@ -467,8 +480,9 @@ def config_read(address):
     return (KIND_CONFIG_READ << 56) | ((address & 0xFF) << 40)
 
 
-def tile_beats(pixels):
-    return [pixel_beat(*pixel, first=index == 0) for index, pixel in enumerate(pixels)]
+def tile_beats(pixels, tile_id=0):
+    return [pixel_beat(*pixel, first=index == 0, tile_id=tile_id if index == 0 else 0)
+            for index, pixel in enumerate(pixels)]
 
 
 def response_word(address, value, write, error):
@@ -481,8 +495,10 @@ class Engine:
 
     def __init__(self, strip_columns=None):
         self.geometry = geometry(strip_columns)
+        self.tile_id = 0
         self.reset()
 
+    # the tile identifier is not reset, because every tile loads its own
     def reset(self):
         self.registers = dict(REGISTER_RESET)
         self.pixels = None
@@ -505,8 +521,9 @@ class Engine:
         kind = beat >> 56
 
         if kind == KIND_FIRST_PIXEL:
-            words = [malformed_word()] if self.pixels is not None else []
+            words = [malformed_word(self.tile_id)] if self.pixels is not None else []
             self.pixels = []
+            self.tile_id = (beat >> 48) & 0xFF
             return words + self._pixel(beat)
 
         if self.pixels is not None:
@@ -528,7 +545,7 @@ class Engine:
             return []
         pixels, self.pixels = self.pixels, None
         result = run_tile(pixels, self.sweep_budget, self.relabel_interval,
-                          self.geometry.strip_columns)
+                          self.geometry.strip_columns, self.tile_id)
         self.results.append(result)
         return result.words
 

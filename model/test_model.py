@@ -376,6 +376,100 @@ def test_engine_framing():
     assert engine.sweep_budget == 1024
 
 
+# tile identifier
+
+def test_status_word_carries_tile_id():
+    word = gm.status_word(3, 2, True, tile_id=0xA5)
+    assert word >> 48 & 0xFF == 0xA5
+    assert word & ~(0xFF << 48) == gm.status_word(3, 2, True)
+    assert gm.malformed_word(0x3C) == (0x80 << 56) | (0x3C << 48) | (1 << 33)
+    assert gm.pixel_beat(1, 2, 3, 4, 5, 6, first=True, tile_id=0x81) == 0x0281_0605_0403_0201
+    with pytest.raises(ValueError):
+        gm.status_word(tile_id=256)
+    with pytest.raises(ValueError):
+        gm.pixel_beat(0, 0, 0, 0, 0, 0, tile_id=-1)
+
+
+def test_engine_reports_tile_id():
+    g, directed = case("budget_zero", None)
+    engine = gm.Engine()
+    engine.input_beat(gm.config_write(0x00, 0))
+
+    # bits [55:48] of pixel and configuration beats are ignored
+    beats = gm.tile_beats(directed.pixels, 0x5A)
+    beats = beats[:1] + [beat | 0xC3 << 48 for beat in beats[1:]]
+    words = engine.input_beats(beats)
+    assert words[0] == (0x80 << 56) | (0x5A << 48) | (1 << 16)
+    assert words[1:] == gm.label_words(engine.last_result.heights)
+    assert engine.last_result.tile_id == 0x5A
+    assert engine.input_beat(gm.config_read(0x00) | 0x77 << 48) == [0x81 << 56]
+
+    # unconverged on its budget
+    g, directed = case("budget_stop", None)
+    engine.input_beat(gm.config_write(0x00, 5))
+    engine.input_beat(gm.config_write(0x01, 0))
+    words = engine.input_beats(gm.tile_beats(directed.pixels, 0xFF))
+    assert not engine.last_result.converged
+    assert words[0] == gm.status_word(5, 2, tile_id=0xFF)
+
+
+def test_malformed_word_carries_cut_short_tile_id():
+    g, directed = case("budget_zero", None)
+    pixels = directed.pixels
+    engine = gm.Engine()
+    engine.input_beat(gm.config_write(0x00, 0))
+    assert engine.input_beats(gm.tile_beats(pixels, 0x11)[:50]) == []
+    assert engine.input_beats(gm.tile_beats(pixels, 0x22)[:1]) == [gm.malformed_word(0x11)]
+    words = engine.input_beats(gm.tile_beats(pixels, 0x33))
+    assert words[0] == gm.malformed_word(0x22)
+    assert words[1] == gm.status_word(0, 1, tile_id=0x33)
+    assert len(words) == 2 + g.label_words
+
+
+def test_tile_id_after_reset():
+    g, directed = case("budget_zero", None)
+    pixels = directed.pixels
+    engine = gm.Engine()
+    engine.input_beats(gm.tile_beats(pixels, 0x44)[:10])
+    engine.reset()
+    assert engine.input_beats(gm.tile_beats(pixels, 0x55)[10:20]) == []
+    words = engine.input_beats(gm.tile_beats(pixels, 0x66))
+    assert words[0] >> 48 & 0xFF == 0x66
+
+
+def test_tile_id_changes_only_status_bits():
+    g, directed = case("framing", None)
+    plain = directed.stimulus()
+    tile_ids = iter(range(0x90, 0x100))
+    marked = []
+    for beat in plain:
+        if beat >> 56 == gm.KIND_FIRST_PIXEL:
+            beat |= next(tile_ids) << 48
+        elif beat >> 56 == gm.KIND_PIXEL:
+            beat |= 0x0F << 48
+        marked.append(beat)
+    before = gm.Engine().input_beats(plain)
+    after = gm.Engine().input_beats(marked)
+    changed = [(index, (a ^ b) >> 48) for index, (a, b) in enumerate(zip(before, after)) if a != b]
+    assert len(before) == len(after)
+    assert [index for index, _ in changed] == [7, 8]
+    assert [difference for _, difference in changed] == [0x90, 0x91]
+    assert before[7] == gm.malformed_word() and before[8] >> 56 == gm.TAG_STATUS
+
+
+def test_tile_id_cases():
+    records = {record.case.name: record
+               for record in (gen.run_case(c) for c in gen.build_cases(None, gen.TILE_ID_CASES))}
+    framing = records["tile_id_framing"]
+    assert framing.words[3:6] == [gm.malformed_word(0x5A), gm.malformed_word(0xA5), gm.malformed_word(0x01)]
+    assert framing.words[6] == framing.result.status
+    assert framing.result.converged and framing.result.tile_id == 0x80
+    unconverged = records["tile_id_unconverged"].result
+    assert not unconverged.converged and unconverged.sweeps == 7 and unconverged.tile_id == 0xFF
+    budget_zero = records["tile_id_budget_zero"].result
+    assert budget_zero.status == gm.status_word(0, 1, tile_id=0x66)
+
+
 def test_model_command_line(tmp_path, capsys):
     g, directed = case("zero", None)
     path = tmp_path / "beats.hex"

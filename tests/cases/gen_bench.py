@@ -10,8 +10,10 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 CASE_DIR = ROOT / "tests" / "cases"
-OUT_DIR = CASE_DIR / "bench"
 MODEL_DIR = ROOT / "model"
+
+# run data folders, by whether every tile carries an identifier
+FOLDERS = {False: "bench", True: "bench_tile_id"}
 
 # step codes, as read by tb/graphcut_tb.sv
 STEP_END = 0x00
@@ -24,8 +26,8 @@ STEP_LIMIT = 0x06
 STEP_PENDING = 0x07
 STEP_STALL = 0x08
 
-# bench array sizes
-BEAT_DEPTH = 16384
+# bench array sizes, by folder
+BEAT_DEPTH = {False: 16384, True: 32768}
 WORD_DEPTH = 2048
 STEP_DEPTH = 512
 
@@ -34,6 +36,7 @@ SWEEP_BUDGET = 0x00
 RELABEL_INTERVAL = 0x01
 
 KIND_PIXEL = 0x01
+KIND_FIRST_PIXEL = 0x02
 TAG_STATUS = 0x80
 TAG_RESPONSE = 0x81
 
@@ -91,14 +94,47 @@ class Tile:
         self.pixel[row][column][4] = source
         self.pixel[row][column][5] = sink
 
-    def beats(self):
+    def beats(self, tile_id=0, reserved=False):
         out = []
         for row in range(ROWS):
             for column in range(COLUMNS):
                 north, east, south, west, source, sink = self.pixel[row][column]
+                first = row == 0 and column == 0
+                field = tile_id if first else reserved_bits(tile_id, len(out)) if reserved else 0
                 out.append(model.pixel_beat(north, east, south, west, source, sink,
-                                            first=(row == 0 and column == 0)))
+                                            first=first, tile_id=field))
         return out
+
+
+def reserved_bits(tile_id, index):
+    """Bits [55:48] of a pixel beat, which the engine ignores. They never equal the tile identifier."""
+    value = (0x35 + 0x9D * index) & 0xFF
+    return value ^ 0x80 if value == tile_id else value
+
+
+def tile_ids(seed, taken=()):
+    """Distinct non-zero identifiers from seed, most in pairs that differ in every bit."""
+    rng = random.Random(seed)
+    values = [value for value in range(1, 0xFF) if value not in taken]
+    rng.shuffle(values)
+    given = set(taken)
+    for value in values:
+        for tile_id in (value, value ^ 0xFF):
+            if tile_id not in given:
+                given.add(tile_id)
+                yield tile_id
+
+
+def status_positions(words):
+    """Indices of the status words, framed by label count as the testbench frames them."""
+    labels = 0
+    for index, word in enumerate(words):
+        if labels:
+            labels -= 1
+        elif word >> 56 == TAG_STATUS:
+            yield index
+            if not word >> 33 & 1:
+                labels = LABEL_WORDS
 
 
 def scene_tile(name, seed, blobs, strength, spread, sink_level, edge_scale=40.0, islands=0):
@@ -195,9 +231,11 @@ def random_tile(name, seed, skew):
 class Script:
     """Beats, expected words and bench steps of one run."""
 
-    def __init__(self, name, stalls=False):
+    def __init__(self, name, stalls=False, identified=False, taken=()):
         self.name = name
         self.stalls = stalls
+        self.identified = identified
+        self.tile_ids = tile_ids(f"tile_id {name}", taken)
         self.engine = model.Engine(strip_columns=C)
         self.engine.reset()
         self.beats = []
@@ -241,8 +279,33 @@ class Script:
             out.extend(self.beat(word))
         return out
 
+    def tile_beats(self, tile):
+        if not self.identified:
+            return tile.beats()
+        return tile.beats(next(self.tile_ids), reserved=True)
+
+    def mark(self, beats, words):
+        """A case's beats and words with a fresh identifier on each of its tiles."""
+        if not self.identified:
+            return beats, words
+        marked, given = [], []
+        for beat in beats:
+            kind = beat >> 56
+            if kind == KIND_FIRST_PIXEL:
+                given.append(next(self.tile_ids))
+                beat = beat & ~(0xFF << 48) | given[-1] << 48
+            elif kind == KIND_PIXEL:
+                beat = beat & ~(0xFF << 48) | reserved_bits(given[-1] if given else 0, len(marked)) << 48
+            marked.append(beat)
+        words = list(words)
+        positions = list(status_positions(words))
+        assert len(positions) == len(given), f"{self.name}: {len(given)} tiles, {len(positions)} status words"
+        for position, tile_id in zip(positions, given):
+            words[position] |= tile_id << 48
+        return marked, words
+
     def tile(self, tile):
-        out = self.send(tile.beats())
+        out = self.send(self.tile_beats(tile))
         assert out and out[0] >> 56 == TAG_STATUS, f"{self.name}: {tile.name} gave no status"
         return out
 
@@ -289,7 +352,7 @@ class Script:
         self.engine.reset()
         self.cycles += RESET_COST
 
-    def write_files(self):
+    def files(self):
         self.close()
         limit = int(self.cycles * WATCHDOG_MARGIN) + WATCHDOG_FLOOR
         steps = [step(STEP_LIMIT, min(limit, (1 << 24) - 1))] + self.steps + [step(STEP_END, 0, len(self.words))]
@@ -301,15 +364,29 @@ class Script:
         for start in self.kept_beats:
             kinds = {beat >> 56 for beat in self.beats[start:start + KEPT_PIXELS]}
             assert kinds == {KIND_PIXEL}, f"{self.name}: beats after a reset at {start} are not all pixels"
-        assert len(self.beats) <= BEAT_DEPTH, f"{self.name}: {len(self.beats)} beats"
+        assert len(self.beats) <= BEAT_DEPTH[self.identified], f"{self.name}: {len(self.beats)} beats"
         assert len(self.words) <= WORD_DEPTH, f"{self.name}: {len(self.words)} words"
         assert len(steps) <= STEP_DEPTH, f"{self.name}: {len(steps)} steps"
+        if self.identified:
+            self.check_tile_ids()
 
-        OUT_DIR.mkdir(parents=True, exist_ok=True)
+        files = {}
         for suffix, values in (("in", self.beats), ("out", self.words), ("steps", steps)):
-            text = "".join(f"{value:016x}\n" for value in values)
-            (OUT_DIR / f"{self.name}.{suffix}.hex").write_text(text)
-        return limit
+            files[f"{self.name}.{suffix}.hex"] = "".join(f"{value:016x}\n" for value in values)
+        return files, limit
+
+    def check_tile_ids(self):
+        given = [beat >> 48 & 0xFF for beat in self.beats if beat >> 56 == KIND_FIRST_PIXEL]
+        assert 0 not in given, f"{self.name}: a tile has identifier 0"
+        assert len(set(given)) == len(given), f"{self.name}: identifiers repeat"
+
+        # a bit stuck at either value must show in some status word
+        reported = [self.words[index] >> 48 & 0xFF for index in status_positions(self.words)]
+        ones = zeros = 0
+        for tile_id in reported:
+            ones |= tile_id
+            zeros |= ~tile_id & 0xFF
+        assert ones == zeros == 0xFF, f"{self.name}: reported identifiers {[hex(v) for v in reported]}"
 
 
 def status_fields(status):
@@ -319,6 +396,7 @@ def status_fields(status):
         "converged": status >> 32 & 1,
         "malformed": status >> 33 & 1,
         "sweep_cycles": status >> 36 & 0xFFF,
+        "tile_id": status >> 48 & 0xFF,
     }
 
 
@@ -327,10 +405,25 @@ def expect(condition, message):
         sys.exit(f"gen_bench: {message}")
 
 
+def held_cuts(script, seeds):
+    """Two one-beat tiles right after a configuration beat, then a whole tile.
+
+    The first one-beat tile waits at the input behind the response and is
+    cut short by the second. The whole tile's first-pixel beat waits behind
+    that malformed status word and cuts the second tile short.
+    """
+    first = script.tile_beats(scene_tile("held_first", seeds[0], **DRAIN_SCENE))[0]
+    second = script.tile_beats(scene_tile("held_second", seeds[1], **DRAIN_SCENE))[0]
+    out = script.send([first, second])
+    expect(out == [model.malformed_word(first >> 48 & 0xFF)], f"{script.name}: first one-beat tile {out}")
+    out = script.tile(scene_tile("held_whole", seeds[2], **DRAIN_SCENE))
+    expect(out[0] == model.malformed_word(second >> 48 & 0xFF), f"{script.name}: second one-beat tile")
+
+
 # runs
 
-def run_workload():
-    script = Script("workload")
+def run_workload(identified=False):
+    script = Script("workload", identified=identified)
     script.write(RELABEL_INTERVAL, 4)
     for name, scene, seed in WORKLOAD_TILES:
         out = script.tile(scene_tile(name, seed, **scene))
@@ -339,20 +432,30 @@ def run_workload():
     return script
 
 
-def run_stalls():
-    script = Script("stalls", stalls=True)
+def run_stalls(identified=False):
+    script = Script("stalls", stalls=True, identified=identified)
     script.write(SWEEP_BUDGET, 200)
     script.write(RELABEL_INTERVAL, 2)
     script.tile(scene_tile("stalls0", STALL_SEEDS[0], **SEGMENT_SCENE))
+    if identified:
+        # a second tile right behind the first
+        script.tile(scene_tile("stalls_next", STALL_TILE_ID_SEEDS[0], **DRAIN_SCENE))
     script.read(SWEEP_BUDGET)
     script.write(RELABEL_INTERVAL, 1)
     script.tile(scene_tile("stalls1", STALL_SEEDS[1], **SEGMENT_SCENE))
     script.read(RELABEL_INTERVAL)
+    if identified:
+        # tiles cut short under backpressure
+        held_cuts(script, STALL_TILE_ID_SEEDS[1:4])
+        cut = script.tile_beats(scene_tile("stalls_cut", STALL_TILE_ID_SEEDS[4], **SEGMENT_SCENE))
+        script.send(cut[:250])
+        script.tile(scene_tile("stalls_after_cut", STALL_TILE_ID_SEEDS[5], **DRAIN_SCENE))
+        script.read(SWEEP_BUDGET)
     return script
 
 
-def run_config():
-    script = Script("config")
+def run_config(identified=False):
+    script = Script("config", identified=identified)
     expect(script.read(SWEEP_BUDGET)[0] & 0xFFFF == 1024, "SWEEP_BUDGET reset value")
     expect(script.read(RELABEL_INTERVAL)[0] & 0xFFFF == 16, "RELABEL_INTERVAL reset value")
     script.write(SWEEP_BUDGET, 0x00A5)
@@ -400,8 +503,8 @@ def run_config():
     return script
 
 
-def run_unconverged():
-    script = Script("unconverged")
+def run_unconverged(identified=False):
+    script = Script("unconverged", identified=identified)
     script.write(RELABEL_INTERVAL, 0)
     script.write(SWEEP_BUDGET, 100)
     out = script.tile(budget_tile("budget"))
@@ -413,8 +516,8 @@ def run_unconverged():
         expect((out[1 + index // 64] >> (index % 64) & 1) == label, f"budget tile label at column {pixel}")
 
     # a tile cut short by a first-pixel beat
-    cut = scene_tile("cut", UNCONVERGED_SEEDS[0], **SEGMENT_SCENE).beats()
-    whole = scene_tile("whole", UNCONVERGED_SEEDS[1], **DRAIN_SCENE).beats()
+    cut = script.tile_beats(scene_tile("cut", UNCONVERGED_SEEDS[0], **SEGMENT_SCENE))
+    whole = script.tile_beats(scene_tile("whole", UNCONVERGED_SEEDS[1], **DRAIN_SCENE))
     script.send(cut[:300])
     out = script.beat(whole[0])
     expect(len(out) == 1 and out[0] >> 33 & 1, "first-pixel beat in mid-tile ends the tile as malformed")
@@ -432,34 +535,45 @@ def run_unconverged():
     script.send(whole[5:9])
     script.beat(0x3F00_0000_0000_0000)
     expect(script.read(SWEEP_BUDGET)[0] & 0xFFFF == 100, "mid-tile write was dropped")
+    if identified:
+        held_cuts(script, UNCONVERGED_TILE_ID_SEEDS)
     return script
 
 
-def directed(name, cases):
-    script = Script(name)
+def directed(name, cases, identified=False, fixed=()):
+    """The directed cases, with fresh identifiers when identified. The fixed cases keep their own."""
+    def case_files(case):
+        return model.read_hex(CASE_DIR / f"{case}.in.hex"), model.read_hex(CASE_DIR / f"{case}.out.hex")
+
+    taken = {beat >> 48 & 0xFF for case in fixed for beat in case_files(case)[0] if beat >> 56 == KIND_FIRST_PIXEL}
+    script = Script(name, identified=identified, taken=taken)
     for case in cases:
-        beats = model.read_hex(CASE_DIR / f"{case}.in.hex")
-        expected = model.read_hex(CASE_DIR / f"{case}.out.hex")
+        beats, expected = script.mark(*case_files(case))
+        start = len(script.words)
+        script.send(beats)
+        expect(script.words[start:] == expected, f"case {case} differs from its own expected words")
+    for case in fixed:
+        beats, expected = case_files(case)
         start = len(script.words)
         script.send(beats)
         expect(script.words[start:] == expected, f"case {case} differs from its own expected words")
     return script
 
 
-def run_directed():
-    return directed("directed", DIRECTED_CASES)
+def run_directed(identified=False):
+    return directed("directed", DIRECTED_CASES, identified, TILE_ID_CASES if identified else ())
 
 
-def run_directed_more():
-    return directed("directed_more", MORE_CASES)
+def run_directed_more(identified=False):
+    return directed("directed_more", MORE_CASES, identified)
 
 
-def run_reset_compute():
-    script = Script("reset_compute")
+def run_reset_compute(identified=False):
+    script = Script("reset_compute", identified=identified)
 
     # in mid-load, with the source still sending
     script.write(SWEEP_BUDGET, 50)
-    loading = scene_tile("reset_load", RESET_SEEDS[0], **SEGMENT_SCENE).beats()
+    loading = script.tile_beats(scene_tile("reset_load", RESET_SEEDS[0], **SEGMENT_SCENE))
     script.send(loading[:900])
     script.reset(keep=True)
     expect(not script.send(loading[900:]), "pixel beats after reset are dropped")
@@ -486,8 +600,8 @@ def run_reset_compute():
     return script
 
 
-def run_reset_output():
-    script = Script("reset_output")
+def run_reset_output(identified=False):
+    script = Script("reset_output", identified=identified)
 
     # in mid-unload
     script.write(RELABEL_INTERVAL, 1)
@@ -509,8 +623,8 @@ def run_reset_output():
     return script
 
 
-def run_random():
-    script = Script("random")
+def run_random(identified=False):
+    script = Script("random", identified=identified)
     for name, seed, skew, budget, interval in RANDOM_TILES:
         script.write(SWEEP_BUDGET, budget)
         script.write(RELABEL_INTERVAL, interval)
@@ -520,8 +634,8 @@ def run_random():
     return script
 
 
-def run_reset_timing():
-    script = Script("reset_timing")
+def run_reset_timing(identified=False):
+    script = Script("reset_timing", identified=identified)
 
     # test mode bypasses the reset synchronizer, and keeps the SRAMs deselected
     script.reset(test=True)
@@ -543,8 +657,8 @@ def run_reset_timing():
     return script
 
 
-def run_reset_random():
-    script = Script("reset_random")
+def run_reset_random(identified=False):
+    script = Script("reset_random", identified=identified)
     rng = random.Random(RANDOM_RESET_SEED)
 
     # alone, with nothing in flight, and a beat offered as in_ready rises
@@ -552,7 +666,7 @@ def run_reset_random():
     expect(script.read(SWEEP_BUDGET)[0] & 0xFFFF == 1024, "SWEEP_BUDGET after reset")
 
     # in mid-load with the source paused
-    paused = scene_tile("reset_paused", RANDOM_RESET_TILES[0], **SEGMENT_SCENE).beats()
+    paused = script.tile_beats(scene_tile("reset_paused", RANDOM_RESET_TILES[0], **SEGMENT_SCENE))
     script.send(paused[:rng.randrange(2, len(paused) - 1)])
     script.wait(rng.randint(1, 40))
     script.reset()
@@ -573,7 +687,7 @@ def run_reset_random():
     # in mid-load at a random beat, with the source still sending
     script.write(SWEEP_BUDGET, 6)
     script.write(RELABEL_INTERVAL, 2)
-    beats = random_tile("reset_random0", RANDOM_RESET_TILES[3], 3.0).beats()
+    beats = script.tile_beats(random_tile("reset_random0", RANDOM_RESET_TILES[3], 3.0))
     cut = rng.randrange(1, len(beats) - KEPT_PIXELS)
     script.send(beats[:cut])
     script.reset(keep=True)
@@ -583,9 +697,23 @@ def run_reset_random():
     for index, seed in enumerate(RANDOM_RESET_TILES[4:], 1):
         script.write(SWEEP_BUDGET, 6)
         script.write(RELABEL_INTERVAL, 2)
-        script.send(random_tile(f"reset_random{index}", seed, 3.0).beats())
+        script.send(script.tile_beats(random_tile(f"reset_random{index}", seed, 3.0)))
         result = script.engine.last_result
         span = sum(result.relabel_passes) * PASS_CYCLES + result.sweeps * model.SWEEP_CYCLES + 2 * LABEL_WORDS
+        script.wait(rng.randrange(span))
+        script.reset()
+
+    if identified:
+        # a tile cut short right after a reset, and a held first-pixel beat dropped by one
+        script.write(SWEEP_BUDGET, 6)
+        script.write(RELABEL_INTERVAL, 2)
+        partial = script.tile_beats(scene_tile("reset_cut", RANDOM_RESET_TILE_ID_TILES[0], **SEGMENT_SCENE))
+        script.send(partial[:rng.randrange(2, 600)])
+        script.tile(random_tile("reset_after_cut", RANDOM_RESET_TILE_ID_TILES[1], 3.0))
+        result = script.engine.last_result
+        dropped = script.tile_beats(scene_tile("reset_dropped", RANDOM_RESET_TILE_ID_TILES[2], **DRAIN_SCENE))
+        script.send(dropped[:1])
+        span = sum(result.relabel_passes) * PASS_CYCLES + result.sweeps * model.SWEEP_CYCLES
         script.wait(rng.randrange(span))
         script.reset()
 
@@ -612,6 +740,10 @@ DIRECTED_CASES = ("clamp", "strip_edge", "hmax_rim", "strip_hmax", "uniform", "f
 MORE_CASES = ("full_split", "scratch", "framing", "budget_zero", "budget_max", "deep_relabel")
 RANDOM_RESET_SEED = 61
 RANDOM_RESET_TILES = (62, 45, 21, 420, 421, 422)
+TILE_ID_CASES = ("tile_id_framing", "tile_id_unconverged", "tile_id_budget_zero")
+STALL_TILE_ID_SEEDS = (71, 72, 73, 74, 75, 76)
+UNCONVERGED_TILE_ID_SEEDS = (81, 82, 83)
+RANDOM_RESET_TILE_ID_TILES = (91, 430, 92)
 
 # Random tiles as (name, seed, skew, SWEEP_BUDGET, RELABEL_INTERVAL). Most
 # stop on their budget, which keeps them short, and the last converges.
@@ -644,17 +776,50 @@ RUNS = {
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--check", action="store_true",
+                        help="compare the files with the generator instead of writing them")
+    parser.add_argument("--out", default=str(CASE_DIR), help="folder that holds the run data folders")
     args = parser.parse_args()
     unknown = [name for name in args.runs if name not in RUNS]
     if unknown:
         parser.error(f"unknown runs {unknown}, choose from {list(RUNS)}")
-    for name in args.runs or RUNS:
-        script = RUNS[name]()
-        limit = script.write_files()
-        summary = ", ".join(f"{status_fields(s)['sweeps']}/{status_fields(s)['relabels']}" for s in script.statuses)
-        print(f"{name}: {len(script.beats)} beats, {len(script.words)} words, "
-              f"watchdog {limit} cycles, sweeps/relabels {summary}")
+
+    problems = []
+    current = 0
+    for identified, folder_name in FOLDERS.items():
+        folder = pathlib.Path(args.out) / folder_name
+        written = set()
+        for name in args.runs or RUNS:
+            script = RUNS[name](identified)
+            files, limit = script.files()
+            written |= files.keys()
+            if args.check:
+                for file_name, text in files.items():
+                    path = folder / file_name
+                    if not path.exists():
+                        problems.append(f"{folder_name}/{file_name}: missing")
+                    elif path.read_text() != text:
+                        problems.append(f"{folder_name}/{file_name}: differs from the generator")
+                    else:
+                        current += 1
+                continue
+            folder.mkdir(parents=True, exist_ok=True)
+            for file_name, text in files.items():
+                (folder / file_name).write_text(text)
+            summary = ", ".join(f"{status_fields(s)['sweeps']}/{status_fields(s)['relabels']}" for s in script.statuses)
+            print(f"{folder_name}/{name}: {len(script.beats)} beats, {len(script.words)} words, "
+                  f"watchdog {limit} cycles, sweeps/relabels {summary}")
+        if args.check and not args.runs:
+            problems += [f"{folder_name}/{path.name}: not written by the generator"
+                         for path in sorted(folder.glob("*.hex")) if path.name not in written]
+
+    if args.check:
+        for problem in problems:
+            print(problem)
+        print(f"{current} files current, {len(problems)} stale")
+        return 1 if problems else 0
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -262,13 +262,18 @@ def budget_positions(g):
     return (row, c - 2), (row, c - 1), (row, c)
 
 
-def case_budget_stop(g):
+def budget_canvas(g):
     canvas = Canvas(g)
     a, b, t = budget_positions(g)
     canvas.terminal(*a, src=10)
     canvas.terminal(*t, snk=100)
     canvas.link(a, b, 20, 20)
     canvas.link(b, t, 5)
+    return canvas, t
+
+
+def case_budget_stop(g):
+    canvas, t = budget_canvas(g)
     return Case("budget_stop", "stops unconverged on its budget and still labels A and B defect",
                 canvas.pixels(), sweep_budget=100, relabel_interval=0,
                 defects=canvas.all_but([t]))
@@ -346,6 +351,58 @@ CASES = [case_clamp, case_strip_edge, case_hmax_rim, case_strip_hmax, case_unifo
          case_budget_max, case_framing, case_deep_relabel]
 
 
+# tile identifier cases
+
+def marked_tile(pixels, tile_id, reserved):
+    """Tile beats with tile_id in the first-pixel beat and reserved in bits [55:48] of the others."""
+    beats = gm.tile_beats(pixels, tile_id)
+    return beats[:1] + [beat | reserved << 48 for beat in beats[1:]]
+
+
+def case_tile_id_framing(g):
+    canvas, source, sink = pair_canvas(g)
+    pixels = canvas.pixels()
+    beats = register_beats(3, 1)
+    beats += [gm.pixel_beat(1, 2, 3, 4, 5, 6, tile_id=0x3C)]
+
+    # the first partial tile's first-pixel beat waits behind the read's response
+    beats += [gm.config_read(gm.REG_SWEEP_BUDGET) | 0x96 << 48]
+    beats += marked_tile(pixels, 0x5A, 0xA5)[:40]
+
+    # a one-beat tile, cut short by the first-pixel beat right behind it
+    beats += marked_tile(pixels, 0xA5, 0x5A)[:1]
+    beats += marked_tile(pixels, 0x01, 0xFE)[:100]
+
+    # the complete tile, with a dropped write inside it
+    tile = marked_tile(pixels, 0x80, 0x7F)
+    beats += tile[:9] + [gm.config_write(gm.REG_SWEEP_BUDGET, 0) | 0x80 << 48] + tile[9:]
+    beats += [gm.config_read(gm.REG_SWEEP_BUDGET) | 0x01 << 48]
+    return Case("tile_id_framing", "malformed tiles 0x5A, 0xA5 and 0x01 ahead of converged tile 0x80",
+                pixels, sweep_budget=3, relabel_interval=1,
+                defects=canvas.all_but([sink]), beats=beats)
+
+
+def case_tile_id_unconverged(g):
+    canvas, t = budget_canvas(g)
+    pixels = canvas.pixels()
+    beats = register_beats(7, 0) + marked_tile(pixels, 0xFF, 0x00)
+    return Case("tile_id_unconverged", "tile 0xFF stops unconverged on a budget of 7 sweeps",
+                pixels, sweep_budget=7, relabel_interval=0,
+                defects=canvas.all_but([t]), beats=beats)
+
+
+def case_tile_id_budget_zero(g):
+    canvas, source, sink = pair_canvas(g)
+    pixels = canvas.pixels()
+    beats = register_beats(0, 16) + marked_tile(pixels, 0x66, 0x99)
+    return Case("tile_id_budget_zero", "tile 0x66 runs no sweep",
+                pixels, sweep_budget=0, relabel_interval=16,
+                defects=canvas.all_but([source, sink]), beats=beats)
+
+
+TILE_ID_CASES = [case_tile_id_framing, case_tile_id_unconverged, case_tile_id_budget_zero]
+
+
 # files
 
 @dataclass
@@ -370,9 +427,9 @@ def run_case(case, strip_columns=None):
     return Record(case, beats, words, result)
 
 
-def build_cases(strip_columns=None):
+def build_cases(strip_columns=None, functions=CASES):
     g = gm.geometry(strip_columns)
-    return [function(g) for function in CASES]
+    return [function(g) for function in functions]
 
 
 def hex_text(words):
@@ -438,13 +495,16 @@ def readme_table(records):
 def render(strip_columns=None):
     g = gm.geometry(strip_columns)
     records = [run_case(case, strip_columns) for case in build_cases(strip_columns)]
+    tile_id_records = [run_case(case, strip_columns) for case in build_cases(strip_columns, TILE_ID_CASES)]
     files = {}
-    for record in records:
+    for record in records + tile_id_records:
         files[f"{record.case.name}.in.hex"] = hex_text(record.beats)
         files[f"{record.case.name}.out.hex"] = hex_text(record.words)
+
+    # the tile identifier cases are listed with the bench runs that use them
     files["README.rst"] = README.format(strip_columns=g.strip_columns, pixels=g.pixels,
                                         label_words=g.label_words, table=readme_table(records))
-    return files, records
+    return files, records + tile_id_records
 
 
 def write(directory, files):

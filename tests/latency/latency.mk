@@ -4,6 +4,6 @@ READ_EDGES ?= 4
 PUSH_EDGES ?= 3
 
 check-latency:
-	OUT=$(LATENCY_OUT) READ_EDGES=$(READ_EDGES) PUSH_EDGES=$(PUSH_EDGES) tests/latency/run.sh
+	OUT=$(LATENCY_OUT) DESIGN_FILES="$(DESIGN_FILES)" READ_EDGES=$(READ_EDGES) PUSH_EDGES=$(PUSH_EDGES) tests/latency/run.sh
 
 .PHONY: check-latency
