@@ -51,12 +51,12 @@ $(E)/scan_chains.json: $(E)/eco_edits.tcl
 	@test -f $@
 
 # new logic placed and routed
-$(E)/stamps/eco_logic: flow/tile_id_eco.tcl $(E_COMMON) $(PARTITION_FILES) $(E_START) $(E)/eco_edits.tcl FORCE
+$(E)/stamps/eco_logic: flow/tile_id_eco.tcl flow/tile_id_common.tcl $(E_COMMON) $(PARTITION_FILES) $(E_START) $(E)/eco_edits.tcl FORCE
 	$(stamp)
 $(E)/10_logic.odb: $(E)/stamps/eco_logic
 	@mkdir -p $(E)/reports
 	$(call run,$(E_ENV) INPUT=$(E_START) EDITS=$(E)/eco_edits.tcl FROZEN_CELLS=$(E)/frozen_cells.txt \
-	  ECO_STEP=logic OUTPUT=$@ $(OPENROAD) flow/tile_id_eco.tcl,$(E)/logs/eco_logic.log)
+	  OUTPUT=$@ $(OPENROAD) flow/tile_id_eco.tcl,$(E)/logs/eco_logic.log)
 
 define tile_id_extraction
 $(E)/10_logic_$(1).spef: flow/extract.tcl $(E)/10_logic.odb
@@ -66,12 +66,12 @@ endef
 $(foreach corner,$(TOP_CORNERS),$(eval $(call tile_id_extraction,$(corner))))
 
 # hold and slew by added buffers, routed again
-$(E)/stamps/eco_repair: flow/tile_id_eco.tcl $(E_COMMON) $(T_SDC) $(T_FLOW_SDC) $(PARTITION_FILES) $(E)/10_logic.odb \
+$(E)/stamps/eco_repair: flow/tile_id_repair.tcl flow/tile_id_common.tcl $(E_COMMON) $(T_SDC) $(T_FLOW_SDC) $(PARTITION_FILES) $(E)/10_logic.odb \
   $(foreach corner,$(TOP_CORNERS),$(E)/10_logic_$(corner).spef) FORCE
 	$(stamp)
 $(E)/11_repair.odb: $(E)/stamps/eco_repair
 	$(call run,$(E_ENV) SDC=$(T_FLOW_SDC) INPUT=$(E)/10_logic.odb SPEF=$(E)/10_logic_CORNER.spef \
-	  FROZEN_CELLS=$(E)/frozen_cells.txt ECO_STEP=repair OUTPUT=$@ $(OPENROAD) flow/tile_id_eco.tcl,$(E)/logs/eco_repair.log)
+	  FROZEN_CELLS=$(E)/frozen_cells.txt OUTPUT=$@ $(OPENROAD) flow/tile_id_repair.tcl,$(E)/logs/eco_repair.log)
 
 # fill, final database, def, netlist and gds
 $(E)/stamps/finish: flow/top_finish.tcl $(T_COMMON) $(E)/11_repair.odb FORCE

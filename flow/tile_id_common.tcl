@@ -1,0 +1,95 @@
+# shared by both eco rounds: the 1.0 cells, the nets that a round touches,
+# and the placement and routing of the round's changes
+
+# every cell of the 1.0 layout, by name, keeps its master and place; the
+# logic round writes the list and the repair round reads it
+set frozen_list $::env(FROZEN_CELLS)
+if {$eco_step eq "logic"} {
+  remove_fillers
+  set handle [open $frozen_list w]
+  foreach inst [$block getInsts] { puts $handle [$inst getName] }
+  close $handle
+}
+set frozen [dict create]
+set handle [open $frozen_list]
+foreach name [split [string trim [read $handle]] \n] { dict set frozen $name 1 }
+close $handle
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set touched [dict create]
+proc touch {net} {
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set ::touched [$net getName] $net }
+}
+
+global_route -start_incremental
+
+proc place_and_route {} {
+  global block frozen before touched out eco_step top_layer route_seed antenna_iterations diode_cell antenna_ratio_margin
+
+  # placement
+  # the 1.0 cells are locked, so only the new cells move into free sites
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $frozen [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+
+  # a 1.0 cell that moved or changed fails the round
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        if {[dict exists $frozen $name]} { fail "1.0 cell $name moved or changed" }
+      } else {
+        continue
+      }
+    } else {
+      incr added
+    }
+    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+  }
+  puts "eco $eco_step: $added cells added, [dict size $touched] nets routed again"
+
+  # the touched nets lose their wires and are routed again
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  set handle [open $out/reports/eco_${eco_step}_nets.txt w]
+  puts $handle [join [lsort [dict keys $touched]] \n]
+  close $handle
+  global_connect
+  check_supplies
+  if {[catch {global_route -end_incremental -congestion_report_file $out/reports/eco_${eco_step}_congestion.rpt} message]} {
+    fail "global route overflows in the eco: $message"
+  }
+
+  set_routing_layers -signal met1-$top_layer -clock met3-$top_layer
+  detailed_route -output_drc $out/reports/eco_${eco_step}_drc.rpt -or_seed $route_seed -verbose 1
+  set antenna_report $out/reports/eco_${eco_step}_antenna.rpt
+  for {set round 0} {$round < $antenna_iterations} {incr round} {
+    set antenna_nets [check_antennas -report_file $antenna_report]
+    puts "antenna round $round: $antenna_nets nets"
+    if {!$antenna_nets} break
+    repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+    detailed_route -output_drc $out/reports/eco_${eco_step}_drc.rpt -or_seed $route_seed -verbose 1
+  }
+  set antenna_nets [check_antennas -report_file $antenna_report]
+  puts "antenna_nets $antenna_nets"
+  set violations [drt::detailed_route_num_drvs]
+  puts "eco_route_violations $violations"
+
+  write_db $::env(OUTPUT)
+  if {$violations > 0} { fail "$violations routing violations left after the eco, see $out/reports/eco_${eco_step}_drc.rpt" }
+  if {$antenna_nets > 0} { puts "antenna: $antenna_nets nets left, see $antenna_report" }
+}
