@@ -195,9 +195,9 @@ unload                         the rest of the tile's output is dropped
 configuration response pending the response is dropped
 ============================== =============================================
 
-The identifier registers are not reset. Every status word follows the
-first-pixel beat of its own tile, which loads the identifier, so a status
-word never carries an identifier from before a reset.
+A reset does not clear the tile identifier. A status word after a reset
+always carries an identifier taken from a first-pixel beat after that reset,
+because every status word follows the first-pixel beat of its own tile.
 
 Release 1.0
 -----------

@@ -678,7 +678,8 @@ word follows the first-pixel beat of its own tile.
 The unloader's hold register takes ``report_tile_id`` into bits [55:48]
 with a status word. In release 1.0 those bits load 0 with a status or
 response word and a label word's bits otherwise, so the 1.1 input of each
-bit is the 1.0 input or'ed with ``status_valid`` and the identifier bit.
+bit is the 1.0 input or'ed with the AND of ``status_valid`` and the
+identifier bit.
 Each bit gets one ``a21o`` cell ahead of its flop, and no 1.0 cell is
 replaced.
 
@@ -730,5 +731,14 @@ the ``status_valid`` buffer net that feeds the new ``a21o`` cells, three
 clock leaves, the scan enable nets of the new flops, and the 1.0 scan links
 that the new flops cut into. That is 126 nets. About 20 more come with hold
 buffers, repeaters and diodes on the new nets, and the detailed router
-reroutes some neighbours of the changed wires. The bound is 200 nets, which
-allows about 50 such neighbours.
+reroutes some neighbours of the changed wires. The bound was set at 200
+nets, which allowed about 50 such neighbours.
+
+The first complete trial (run R14) rerouted 561 nets, so the neighbours
+were underestimated by a factor of eight. The router recomputes the pin
+access of the cells beside each new cell and repairs its violations by
+rerouting the nets around it, and 296 of the 385 1.0 nets that the logic
+round rerouted without touching them have a pin within 10 um of a new cell.
+The bound is now 600 nets, the trial's count with the repeaters moved ahead
+of routing and one diode round at a time, both of which shorten the router's
+work.

@@ -56,9 +56,9 @@ diff -ruN a/rtl/loader.sv b/rtl/loader.sv
      end
    end
  
-+  // tile identifiers: the identifier of a first-pixel beat is kept for its
-+  // tile, and it passes to the reported identifier as the tile ends, at the
-+  // edge where a cut-short tile's identifier is replaced by the next one's
++  // tile identifiers
++  // report_tile_id loads at the edge that cuts a tile short, because
++  // tile_id takes the next tile's identifier at that same edge
 +  logic [7:0] tile_id;
 +
 +  always_ff @(posedge clk) begin
@@ -96,6 +96,7 @@ diff -ruN a/rtl/unloader.sv b/rtl/unloader.sv
    assign response_word = {TAG_RESPONSE, 8'd0, response_address, 6'd0, response_write, response_error, 16'd0, response_value};
  
    // label packer
+diff -ruN a/tb/graphcut_tb.sv b/tb/graphcut_tb.sv
 --- a/tb/graphcut_tb.sv
 +++ b/tb/graphcut_tb.sv
 @@ -4,7 +4,7 @@

@@ -24,6 +24,51 @@ proc touch {net} {
   if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set ::touched [$net getName] $net }
 }
 
+# repeaters
+# only buffers are added, because a resized 1.0 cell would change the 1.0
+# layout. The long nets are those that the eco made or lengthened, most of
+# them scan links across the south band, so a net's loads beyond the
+# driver's own neighbourhood are driven from a repeater beside the driver,
+# and from one more every repeater spacing along the way
+proc location_of {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc repeat_far_loads {net} {
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq ""} { return 0 }
+  lassign [location_of $driver] x0 y0
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [location_of $load] x y
+    if {abs($x - $x0) + abs($y - $y0) > [ord::microns_to_dbu $::tile_id_near]} {
+      lappend far $load
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {$far eq ""} { set far [get_pins -of_objects $net -filter "direction == input"] }
+  set count [llength $far]
+  if {$count == 0} { return 0 }
+  set x1 [expr {$count ? $sum_x / $count : $x0}]
+  set y1 [expr {$count ? $sum_y / $count : $y0}]
+  set length [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+  set steps [expr {max(1, int(ceil($length / $::tile_id_repeater_spacing)))}]
+  set added 0
+  for {set step 0} {$step < $steps} {incr step} {
+    set share [expr {double($step) / $steps}]
+    set x [ord::dbu_to_microns [expr {round($x0 + $share * ($x1 - $x0))}]]
+    set y [ord::dbu_to_microns [expr {round($y0 + $share * ($y1 - $y0))}]]
+    insert_buffer -buffer_cell $::repeater_cell -buffer_name eco_tile_id_repeater -load_pins $far -location [list $x $y]
+    incr added
+  }
+  return $added
+}
+
 global_route -start_incremental
 
 proc place_and_route {} {
@@ -77,11 +122,13 @@ proc place_and_route {} {
   set_routing_layers -signal met1-$top_layer -clock met3-$top_layer
   detailed_route -output_drc $out/reports/eco_${eco_step}_drc.rpt -or_seed $route_seed -verbose 1
   set antenna_report $out/reports/eco_${eco_step}_antenna.rpt
+  # one diode round at a time, because on detailed routes more iterations
+  # stack diodes on the same nets
   for {set round 0} {$round < $antenna_iterations} {incr round} {
     set antenna_nets [check_antennas -report_file $antenna_report]
     puts "antenna round $round: $antenna_nets nets"
     if {!$antenna_nets} break
-    repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+    repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_ratio_margin
     detailed_route -output_drc $out/reports/eco_${eco_step}_drc.rpt -or_seed $route_seed -verbose 1
   }
   set antenna_nets [check_antennas -report_file $antenna_report]

@@ -52,4 +52,25 @@ proc eco_rewire {name pin net_name} {
 
 source $::env(EDITS)
 
+# long links get their repeaters ahead of routing, so that the router and
+# the antenna repair see the final nets
+set repeaters 0
+set long_nets 0
+dict for {name net} $touched {
+  set sta_net [get_nets -quiet $name]
+  if {$sta_net eq "" || [llength [get_pins -quiet -of_objects $sta_net -filter "name == CLK"]]} continue
+  set driver [lindex [get_pins -quiet -of_objects $sta_net -filter "direction == output"] 0]
+  if {$driver eq ""} continue
+  lassign [location_of $driver] x0 y0
+  set length 0
+  foreach load [get_pins -of_objects $sta_net -filter "direction == input"] {
+    lassign [location_of $load] x y
+    set length [expr {max($length, abs($x - $x0) + abs($y - $y0))}]
+  }
+  if {[ord::dbu_to_microns $length] < $tile_id_long} continue
+  incr repeaters [repeat_far_loads $sta_net]
+  incr long_nets
+}
+puts "$repeaters repeaters on $long_nets long nets"
+
 place_and_route

@@ -27,6 +27,7 @@ args = parser.parse_args()
 
 PREFIX = "eco_tile_id_"
 PORT_BUFFER = "sky130_fd_sc_hd__buf_4"
+PORT_BUFFER_OFFSET = 5000
 STATUS_CELL = "sky130_fd_sc_hd__a21o_1"
 STATUS_REGISTER = "u_scheduler.status_valid_reg"
 HOLD_BITS = range(48, 56)
@@ -234,9 +235,18 @@ users = {}
 for cell in added:
     for net in cell["pins"].values():
         users.setdefault(net, []).append(cell["name"])
+# a port buffer stands at its pin, as the 1.0 input buffers do
 place = {cell["name"]: hold_center for cell in added}
+pinned = {}
+for cell in added:
+    if "port" in cell:
+        box = block.findBTerm(cell["port"]).getBBox()
+        pinned[cell["name"]] = ((box.xMin() + box.xMax()) / 2, box.yMax() + PORT_BUFFER_OFFSET)
+place.update(pinned)
 for _ in range(40):
     for cell in added:
+        if cell["name"] in pinned:
+            continue
         points = []
         for net in cell["pins"].values():
             points.extend(anchors.get(net, []))

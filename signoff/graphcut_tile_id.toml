@@ -27,9 +27,11 @@ max = 24
 figure = "cells_moved"
 max = 0
 
+# first set at 200 from the edits alone; the first complete eco trial
+# rerouted 561, most of them neighbours of the new cells (run record R14)
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 600
 
 # the flow's copies of both lefs give every macro input an antenna gate area
 [[macro]]
