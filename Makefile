@@ -184,7 +184,12 @@ ci-early: $(P)/reports/place_summary.txt $(TOP_EARLY)
 	signoff run -j 4 signoff/push_partition.toml --early $(P)/4_place.odb --out $(BUILD)/signoff/ci_push_partition_early
 	signoff run -j 4 signoff/graphcut.toml --early $(TOP_EARLY) --out $(BUILD)/signoff/ci_graphcut_early
 
-ci: ci-signoff-sources ci-model reset-xcheck check-latency push_partition-report ci-early check-floorplan-targets check-south-edge scan-shift
+# the four-state reset simulation and the latencies on the patched rtl too
+ci-tile-id: tile-id-sources
+	$(MAKE) --no-print-directory reset-xcheck check-latency RESET_XCHECK_OUT=$(E)/reset_xcheck LATENCY_OUT=$(E)/latency \
+	  DESIGN_FILES="$(E_DESIGN_FILES)"
+
+ci: ci-signoff-sources ci-model reset-xcheck check-latency ci-tile-id push_partition-report ci-early check-floorplan-targets check-south-edge scan-shift
 
 # sign-off of both levels from the routed databases, and of the eco: the
 # command at each level, then the project's own scripts on both top layouts.
@@ -215,7 +220,7 @@ signoff: push_partition-back-end graphcut-back-end graphcut-views tile-id-eco ti
 clean:
 	rm -rf $(P) $(BUILD)/graphcut $(E) $(VIEWS) $(BUILD)/signoff/ci_*
 
-.PHONY: all views clean ci signoff ci-signoff-sources ci-model ci-early check-floorplan-targets check-south-edge check-clock-leaves \
+.PHONY: all views clean ci signoff ci-signoff-sources ci-model ci-early ci-tile-id check-floorplan-targets check-south-edge check-clock-leaves \
   synth-push_partition synth-graphcut push_partition-synth push_partition-floorplan push_partition-pdn \
   push_partition-global-place push_partition-place push_partition-report
 

@@ -9,7 +9,10 @@ record architecture changes made since, which were reviewed the same way.
 R18 to R22 came from a review of the first signed-off layout, and R23 from
 the review of the change that R20 asked for, read by one reviewer who had
 the requirements, the plan and the change only. R24 and R25 came from the
-project's own checks on run R10.
+project's own checks on run R10, and R26 from a review of release 1.0.
+C1 to C6 came from the review of the plan for release 1.1 (the tile
+identifier), and C7 to C12 from one reviewer who had no part in that change
+and read the requirements, the plan and the patch.
 The last column names the test or run that covers each finding. Tests named
 there are runs of the top-level testbench (``+test=NAME``) or tests of the
 reference model (``model/test_model.py``).
@@ -270,3 +273,119 @@ reference model (``model/test_model.py``).
        balanced at ff by R24.
      - ``make budget-check``, passing in both modes at ss and ff; scan
        outputs 8.596 ns against 9.3 (run R12)
+   * - R26
+     - The partition's budget set gives every output class a 10 fF load,
+       while the top loads the partition outputs with 6 to 170 fF at ss
+       (medians 25 to 50 fF), so the partition's own sign-off times its
+       outputs into a lighter load than any instance sees.
+     - minor
+     - Open. Flat timing and the budget check use the real loads and
+       pass. The load figures change only with a new partition sign-off,
+       and release 1.1 keeps the 1.0 partition frozen.
+     - ``make flat-timing`` and ``make budget-check`` (runs R13 and R15)
+   * - C1
+     - New flops on one scan chain break the chain balance, and restitching
+       a chain's last hop into its lockup latch moves the func-mode scan
+       input path, which has 0.093 ns left.
+     - serious
+     - Three new flops a chain, between two 1.0 flops that the chain joins
+       directly. No first or last hop and no lockup latch is changed, and
+       the scan shift reads the eco's chain list.
+     - ``make check-floorplan-targets`` and ``make scan-shift`` on the eco
+       layout (run R15)
+   * - C2
+     - Every first-pixel beat of the 1.0 cases carries identifier 0, so a
+       reported identifier loaded one edge late, or an enable stuck at 1,
+       passes every run.
+     - serious
+     - The patched bench reads ``tests/cases/bench_tile_id``, in which every
+       tile of the twelve runs has its own non-zero identifier, with
+       cut-short tiles whose own or cutting first-pixel beat is held,
+       back-to-back tiles, backpressure and the random reset.
+     - all twelve runs; the planted late identifier fails six of them;
+       mutants and coverage of the patched design
+   * - C3
+     - Repair could resize or move 1.0 cells.
+     - minor
+     - Every 1.0 cell is locked through each legalization, and repair adds
+       repeaters and hold buffers only. A round fails if a 1.0 cell moved
+       or changed.
+     - the frozen check (placement) and the cells_moved goal (run R15)
+   * - C4
+     - The 1.0 configuration allows ``in_data[55:48]`` as unread inputs, the
+       new inputs need port buffers, and the interface says that the bits
+       are ignored.
+     - minor
+     - The eco configuration drops the entry, each new input gets a port
+       buffer at its pin, and the interface gives the 1.1 wording.
+     - the structure and electrical checks of graphcut_tile_id (run R15)
+   * - C5
+     - Repair cells need routing after repair, and fill was missing.
+     - minor
+     - The logic round routes, the repair round routes its buffers again,
+       and fill, extraction and the GDS follow.
+     - the routing and DRC checks of graphcut_tile_id (run R15)
+   * - C6
+     - The four-state reset simulation reads the 1.0 design's files.
+     - minor
+     - On the eco layout it reads the patched design's list.
+     - ``make reset-xcheck`` with the patched files (run R15)
+   * - C7
+     - The logic round's antenna repair added 114 diodes, five iterations a
+       round stacking diodes on the same long nets, which crowds the
+       cell budget.
+     - serious
+     - Each antenna round adds diodes once, and the long nets get their
+       repeaters before routing.
+     - the cells_added goal (run R15)
+   * - C8
+     - Three groups of new flops hang on chains with no hop near the
+       loader, 1.0 to 2.1 mm away, on 1.0 bank write-data flops whose
+       outputs drive SRAM inputs directly (5.25 ns slew at
+       ``u_bank3.u_cap.u_macro/din0[1]`` before repair), and the links
+       cross clock groups without lockup latches.
+     - serious
+     - A link whose far load lies more than 300 um away is driven from a
+       repeater beside its driver, so the functional net gains one pin,
+       with a further repeater every 700 um. The crossings between clock
+       groups are shift-mode hold paths, which the repair round mends on
+       the flow constraints with scan_en free, and which sign-off times at
+       ff.
+     - sign-off slack in shift mode at ff, electrical, and ``make
+       scan-shift`` on the eco layout (run R15)
+   * - C9
+     - The repair round stopped (RSZ-3006), because a dont_touch load
+       refuses a buffer ahead of it.
+     - serious
+     - The repair round keeps no dont_touch. It adds repeaters by its own
+       procedure and hold buffers by repair_timing, and fails on a changed
+       1.0 cell.
+     - run R14 (the stopped round) and run R15
+   * - C10
+     - The new port buffers stood 70 to 80 um from their pins, and the new
+       inputs need hold cells at ff, while every 1.0 input has its hold cell
+       and buffer within 4 um of the pin.
+     - minor
+     - The port buffers stand at their pins, and hold repair adds the
+       hold cells.
+     - ``make tile-id-paths``, in_data[55:48] into the pin registers at
+       ss and ff (run R15)
+   * - C11
+     - No four-state run reaches a status word, so the unreset identifier
+       registers are never seen as unknown values in Icarus.
+     - minor
+     - The four-state simulation cuts its second tile short after the
+       reset, so the malformed status word must come with every bit known,
+       carrying 0 in bits [55:48] on release 1.0 and the cut tile's
+       identifier on release 1.1. A reported identifier that never loads
+       fails it with an unknown field, and the planted late identifier
+       fails it with the cutting tile's identifier.
+     - ``make reset-xcheck`` on both releases (run R15)
+   * - C12
+     - The plan left out the AND in the status input, the interface named
+       registers that it does not define, and a loader comment ran on
+       after a colon.
+     - minor
+     - Reworded.
+     - none needed
+

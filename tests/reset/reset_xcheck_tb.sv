@@ -131,6 +131,8 @@ module reset_xcheck_tb;
   int          words_taken = 0;
   int          words_expected = 0;
   logic [63:0] expected [$];
+  logic [63:0] expected_mask [$];
+  logic [63:0] expected_word;
 
   function automatic int unsigned draw(input int unsigned range);
     return $unsigned($random(seed)) % range;
@@ -345,10 +347,13 @@ module reset_xcheck_tb;
       if (expected.size() == 0) begin
         error($sformatf("unexpected output word %h", out_data));
       end else begin
-        if (out_data !== expected[0]) begin
+        expected_word = expected[0];
+        if ((out_data & expected_mask[0]) !== (expected_word & expected_mask[0]) ||
+            (out_data[55:48] !== 8'd0 && out_data[55:48] !== expected_word[55:48])) begin
           error($sformatf("output word %h, expected %h", out_data, expected[0]));
         end
         void'(expected.pop_front());
+        void'(expected_mask.pop_front());
       end
     end
   end
@@ -444,6 +449,7 @@ module reset_xcheck_tb;
                                input logic [15:0] response_value);
     send(config_beat(write, address, value));
     expected.push_back(response_word(write, address, response_value));
+    expected_mask.push_back('1);
     words_expected++;
     wait_replies();
   endtask
@@ -454,11 +460,22 @@ module reset_xcheck_tb;
     config_access(1'b1, REG_SWEEP_BUDGET, new_budget, new_budget);
   endtask
 
-  task automatic load_start(input int beats);
-    send(pixel_beat(1'b1));
+  task automatic load_start(input int beats, input logic [7:0] tile_id);
+    send({KIND_FIRST_PIXEL, tile_id, 16'($random(seed)), 32'($random(seed))});
     for (int index = 1; index < beats; index++) begin
       send(pixel_beat(1'b0));
     end
+  endtask
+
+  // A first-pixel beat cuts the loading tile short. The malformed status word
+  // carries 0 in bits [55:48] on release 1.0 and the cut tile's identifier on
+  // later releases, so either is taken, while every bit must be known
+  task automatic cut_short(input logic [7:0] cut_id, input logic [7:0] next_id);
+    send({KIND_FIRST_PIXEL, next_id, 16'($random(seed)), 32'($random(seed))});
+    expected.push_back({TAG_STATUS, cut_id, 12'd0, 2'b00, 1'b1, 1'b0, 32'd0});
+    expected_mask.push_back(~(64'hff << 48));
+    words_expected++;
+    wait_replies();
   endtask
 
   initial begin
@@ -475,12 +492,13 @@ module reset_xcheck_tb;
 
     // configuration, then part of a tile, then a reset while it loads
     config_session(SWEEP_BUDGET_RESET, 16'd7);
-    load_start(FIRST_LOAD_BEATS);
+    load_start(FIRST_LOAD_BEATS, 8'h3c);
     apply_reset(1'b0);
 
     // the budget is back at its reset value, and a new tile starts loading
     config_session(SWEEP_BUDGET_RESET, 16'd9);
-    load_start(SECOND_LOAD_BEATS);
+    load_start(SECOND_LOAD_BEATS, 8'h5a);
+    cut_short(8'h5a, 8'ha5);
     repeat (TAIL_CYCLES) @(negedge clk);
 
     if (expected.size() != 0) begin
