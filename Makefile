@@ -209,18 +209,25 @@ signoff: push_partition-back-end graphcut-back-end graphcut-views tile-id-eco ti
 	for target in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target $(FINAL_CHECKS) || { status=1; echo "FAIL $$target"; }; \
 	done; \
-	for target in $(PROJECT_CHECKS) tile-id-paths; do \
-	  $(MAKE) --no-print-directory $$target $(E_CHECKS) || { status=1; echo "FAIL $$target on the eco layout"; }; \
-	done; \
+	$(MAKE) --no-print-directory tile-id-checks || status=1; \
 	wait $$top || status=1; \
 	wait $$eco || status=1; \
 	cat $(BUILD)/signoff_graphcut.log $(BUILD)/signoff_graphcut_tile_id.log; \
 	exit $$status
 
+# the project's own scripts on the eco layout, with the patched rtl where
+# they read rtl
+tile-id-checks:
+	@status=0; \
+	for target in $(PROJECT_CHECKS) tile-id-paths; do \
+	  $(MAKE) --no-print-directory $$target $(E_CHECKS) || { status=1; echo "FAIL $$target on the eco layout"; }; \
+	done; \
+	exit $$status
+
 clean:
 	rm -rf $(P) $(BUILD)/graphcut $(E) $(VIEWS) $(BUILD)/signoff/ci_*
 
-.PHONY: all views clean ci signoff ci-signoff-sources ci-model ci-early ci-tile-id check-floorplan-targets check-south-edge check-clock-leaves \
+.PHONY: all views clean ci signoff tile-id-checks ci-signoff-sources ci-model ci-early ci-tile-id check-floorplan-targets check-south-edge check-clock-leaves \
   synth-push_partition synth-graphcut push_partition-synth push_partition-floorplan push_partition-pdn \
   push_partition-global-place push_partition-place push_partition-report
 

@@ -230,6 +230,31 @@ instead, and the power counts a stated 6 mW for each SRAM. No stream or
 scan port path passes through an SRAM, so the port timing of the hand-off
 views does not rest on the view.
 
+Release 1.1
+-----------
+
+Release 1.1 returns the tile identifier of bits [55:48] of each
+first-pixel beat in bits [55:48] of the tile's status word (Graph-cut
+segmentation engine: interface). It is the release 1.0 layout with an ECO
+on the top, so the outline, the pins, the abstract's obstructions, the
+power grid, the partitions and the SRAMs are those of release 1.0, and the
+partition's 1.0 views stand. What changes for the integrator:
+
+======================= ===================================================== =======
+Item                    Release 1.1                                           Source
+======================= ===================================================== =======
+in_data[55:48]          read on first-pixel beats, each through a port        plan
+                        buffer at its pin into a register
+status word [55:48]     the tile's identifier; 0 in release 1.0               interface
+scan chains             three more flops on each of the eight top chains      plan
+hand-off folder         ``build/handoff/graphcut_tile_id``, with the same     make handoff
+                        file names as release 1.0 beside it
+======================= ===================================================== =======
+
+A source that drives a non-zero value into bits [55:48] of a first-pixel
+beat now sees it returned in the status word, where release 1.0 returned 0.
+Bits [55:48] of pixel and configuration beats stay ignored.
+
 Open items
 ----------
 

@@ -40,22 +40,31 @@ proc repeat_far_loads {net} {
   set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
   if {$driver eq ""} { return 0 }
   lassign [location_of $driver] x0 y0
-  set far {}
-  set sum_x 0
-  set sum_y 0
-  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+
+  # the loads of new cells and those beyond the driver's neighbourhood move
+  # behind the repeaters, and near 1.0 loads stay on the driver
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set moved {}
+  foreach load $loads {
     lassign [location_of $load] x y
-    if {abs($x - $x0) + abs($y - $y0) > [ord::microns_to_dbu $::tile_id_near]} {
-      lappend far $load
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+    set cell [[sta::sta_to_db_pin $load] getInst]
+    if {![dict exists $::frozen [$cell getName]] ||
+        abs($x - $x0) + abs($y - $y0) > [ord::microns_to_dbu $::tile_id_near]} {
+      lappend moved $load
     }
   }
-  if {$far eq ""} { set far [get_pins -of_objects $net -filter "direction == input"] }
-  set count [llength $far]
+  if {$moved eq ""} { set moved $loads }
+  set count [llength $moved]
   if {$count == 0} { return 0 }
-  set x1 [expr {$count ? $sum_x / $count : $x0}]
-  set y1 [expr {$count ? $sum_y / $count : $y0}]
+  set sum_x 0
+  set sum_y 0
+  foreach load $moved {
+    lassign [location_of $load] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x1 [expr {$sum_x / $count}]
+  set y1 [expr {$sum_y / $count}]
   set length [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
   set steps [expr {max(1, int(ceil($length / $::tile_id_repeater_spacing)))}]
   set added 0
@@ -63,7 +72,7 @@ proc repeat_far_loads {net} {
     set share [expr {double($step) / $steps}]
     set x [ord::dbu_to_microns [expr {round($x0 + $share * ($x1 - $x0))}]]
     set y [ord::dbu_to_microns [expr {round($y0 + $share * ($y1 - $y0))}]]
-    insert_buffer -buffer_cell $::repeater_cell -buffer_name eco_tile_id_repeater -load_pins $far -location [list $x $y]
+    insert_buffer -buffer_cell $::repeater_cell -buffer_name eco_tile_id_repeater -load_pins $moved -location [list $x $y]
     incr added
   }
   return $added

@@ -332,6 +332,7 @@ for chain, index, first, second, order, extra in insertions:
     entry = next(item for item in chains["chains"] if item["chain"] == chain)
     entry["flops"][index + 1:index + 1] = [cell["name"] for cell in order]
     entry["length"] = len(entry["flops"])
+    entry["top_length"] = len(entry["flops"])
 
 # the edits
 with open(args.edits, "w") as out:

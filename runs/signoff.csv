@@ -13,6 +13,20 @@ graphcut,setup_slack_ns,0.890543
 graphcut,synth_cells,7366
 graphcut,timed_endpoints,12915
 graphcut,wire_length_um,1.5206e+06
+graphcut_tile_id,bench_sweep_cycles,1055
+graphcut_tile_id,cell_area_um2,156917
+graphcut_tile_id,core_area_um2,4.49372e+06
+graphcut_tile_id,die_area_um2,4.54384e+06
+graphcut_tile_id,excepted_endpoints,18
+graphcut_tile_id,exceptions,8
+graphcut_tile_id,hold_slack_ns,0.018101
+graphcut_tile_id,max_delays_ns,74.019
+graphcut_tile_id,period_ns,12
+graphcut_tile_id,power_mw,145.571
+graphcut_tile_id,setup_slack_ns,0.928845
+graphcut_tile_id,synth_cells,7408
+graphcut_tile_id,timed_endpoints,13059
+graphcut_tile_id,wire_length_um,1.54187e+06
 push_partition,bench_sweep_cycles,1055
 push_partition,cell_area_um2,132879
 push_partition,core_area_um2,230916

@@ -21,7 +21,11 @@ set failed 0
 proc worst {label args} {
   global out failed
   foreach side {max min} {
-    set paths [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 {*}$args]
+    if {[catch {find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 {*}$args} paths]} {
+      puts $out [format "%-36s %-4s no search: %s" $label $side $paths]
+      set failed 1
+      continue
+    }
     if {[llength $paths] == 0} {
       puts $out [format "%-36s %-4s no path" $label $side]
       set failed 1
@@ -38,7 +42,10 @@ proc worst {label args} {
 set pin_registers [get_cells -quiet {u_loader.pin_tile_id\[*\]_reg}]
 set tile_registers [get_cells -quiet {u_loader.tile_id\[*\]_reg}]
 set report_registers [get_cells -quiet {u_loader.report_tile_id\[*\]_reg}]
-set hold_registers [get_cells -quiet {u_unloader.hold_data\[4[89]\]_reg u_unloader.hold_data\[5[0-5]\]_reg}]
+set hold_registers {}
+foreach bit {48 49 50 51 52 53 54 55} {
+  lappend hold_registers {*}[get_cells -quiet "u_unloader.hold_data\\\[$bit\\\]_reg"]
+}
 foreach {label cells} [list "pin registers" $pin_registers "tile registers" $tile_registers \
     "reported registers" $report_registers "hold register bits 55:48" $hold_registers] {
   if {[llength $cells] != 8} {
@@ -47,10 +54,22 @@ foreach {label cells} [list "pin registers" $pin_registers "tile registers" $til
   }
 }
 
-worst "in_data 55:48 into pin registers" -from [get_ports {in_data[4[89]] in_data[5[0-5]]}] -to $pin_registers
+set id_ports {}
+foreach port [get_ports in_data*] {
+  if {[regexp {\[(4[89]|5[0-5])\]$} [get_full_name $port]]} { lappend id_ports $port }
+}
+if {[llength $id_ports] != 8} {
+  puts $out "in_data\[55:48\]: [llength $id_ports] of 8 ports found"
+  set failed 1
+}
+
+worst "in_data 55:48 into pin registers" -from $id_ports -to $pin_registers
 worst "into tile registers" -to $tile_registers
 worst "into reported registers" -to $report_registers
-worst "status into hold bits 55:48" -through [get_pins -of_objects [get_cells eco_tile_id_status*] -filter "direction == output"] -to $hold_registers
+# the status path into the hold register, by its start points
+worst "reported id into hold bits 55:48" -from $report_registers -to $hold_registers
+worst "status_valid into hold bits 55:48" -from [get_cells u_scheduler.status_valid_reg] -to $hold_registers
+worst "into hold bits 55:48" -to $hold_registers
 worst "out of the new registers" -from [concat $pin_registers $tile_registers $report_registers]
 
 # clock at the new flops
