@@ -148,3 +148,33 @@ means the stage was not reached.
      - 0
      - 155,082 (top cells)
      - r12_release.rst
+   * - R13
+     - both
+     - make signoff from an empty build (release 1.0 rebuilt)
+     - +0.891 (top), +0.485 (partition)
+     - 0
+     - +0.023 (top), +0.039 (partition)
+     - 0
+     - 0
+     - 155,082 (top cells)
+     - r13_release_1_0_rebuild.rst
+   * - R14
+     - graphcut_tile_id
+     - ECO logic round; repair round stopped, then a trial repair
+     - +0.896 (flow's check, trial)
+     - \-
+     - +0.022 (flow's check, trial)
+     - 0
+     - 0
+     - \-
+     - r14_tile_id_eco_trials.rst
+   * - R15
+     - graphcut_tile_id
+     - ECO to GDS, sign-off (electrical failed)
+     - +0.929
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 156,917 (top cells)
+     - r15_tile_id_eco.rst
