@@ -700,17 +700,27 @@ The stages, each a database of its own:
 1. The fill is removed, and the new cells are placed at the centroid of the
    cells that they connect to and legalized into free sites, with every 1.0
    cell locked. Each new flop joins the clock leaf and the scan enable of the
-   nearest 1.0 register. The eight new inputs get a port buffer each.
+   nearest 1.0 register. The eight new inputs get a port buffer each, at its
+   pin.
 2. Three new flops go into each of the eight top chains, between two 1.0
    flops that the chain joins directly. Each group of three goes to the chain
    whose hop it lengthens least. A chain's first and last hop and its lockup
    latches are not changed, because the func-mode scan input path has little
-   margin left.
-3. The new and changed nets are routed, with antenna repair.
-4. Hold and slew are repaired on parasitics extracted from that routing. All
-   cells are kept from resizing, so the repair adds buffers only, and the new
-   buffers are routed.
-5. Fill, the final database, extraction, GDS and the hand-off views.
+   margin left. Three groups land on chains that pass no nearer than 1.0 to
+   2.1 mm, on bank write-data flops.
+3. A net whose farthest load lies more than 300 um from its driver gets
+   repeaters before routing: every load of a new cell and every 1.0 load
+   beyond 60 um of the driver move behind a repeater beside the driver, with
+   one more every 700 um. A 1.0 flop that feeds a long scan link thus gains
+   one pin on its functional net.
+4. The new and changed nets are routed, with one diode round at a time of
+   antenna repair.
+5. On parasitics extracted from that routing, the nets still over their
+   slew or capacitance limit get repeaters in the same way, and hold is
+   mended by ``repair_timing``, which only adds buffers. No cell is resized,
+   and a round fails if a 1.0 cell moved or changed. The new buffers are
+   routed.
+6. Fill, the final database, extraction, GDS and the hand-off views.
 
 ECO goals
 ~~~~~~~~~
@@ -720,8 +730,9 @@ at most 150 cells added, at most 24 removed, none moved, and a bound on the
 nets that are routed again.
 
 The new logic is 24 flops, 32 gates, 8 ``a21o`` cells and 8 port buffers,
-72 cells, which leaves 78 for hold buffers, antenna diodes and scan
-repeaters. No 1.0 cell is removed.
+72 cells, which leaves 78 for hold buffers and repeaters. The sign-off's
+count of run R15, 103, is that of the logic and repair rounds without their
+antenna diodes. No 1.0 cell is removed.
 
 The bound on rerouted nets was set before the first ECO run, from the
 edits as the ECO's first step writes them on the 1.0 layout. They make 72

@@ -97,7 +97,12 @@ $(E)/reports/final.png: flow/top_image.py $(E)/final/graphcut.odb
 	  $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF) \
 	  $(PARTITION_LEF),$(E)/logs/final_image.log)
 
-tile-id-eco: $(E)/final/graphcut.odb $(E)/final/graphcut.gds $(E)/reports/final.png
+# the added cells highlighted over the south band
+$(E)/reports/eco_cells.png: flow/tile_id_image.tcl $(E)/final/graphcut.odb
+	$(call run,$(E_ENV) INPUT=$(E)/final/graphcut.odb FROZEN_CELLS=$(E)/frozen_cells.txt PICTURE=$@ \
+	  $(OPENROAD_GUI) flow/tile_id_image.tcl,$(E)/logs/eco_image.log)
+
+tile-id-eco: $(E)/final/graphcut.odb $(E)/final/graphcut.gds $(E)/reports/final.png $(E)/reports/eco_cells.png
 
 .PHONY: tile-id-sources tile-id-synth tile-id-eco
 

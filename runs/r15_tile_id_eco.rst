@@ -14,8 +14,8 @@ Round                     Result
 logic                     82 cells (72 of logic, 10 repeaters on long nets),
                           136 nets routed again, antenna rounds 10, 1 and
                           0 nets, 0 violations, 642 s
-repair                    13 repeaters on 11 nets over their limits, no hold
-                          cell needed, 21 cells, 53 nets routed again,
+repair                    13 repeaters on 11 nets over their limits and 8
+                          hold buffers, 21 cells, 53 nets routed again,
                           0 antenna nets, 0 violations
 ========================= =================================================
 
@@ -100,3 +100,22 @@ The new flops sit on three clock leaves, which now clock 24, 23 and 27
 pins, with a clock slew of 0.197 ns at ss and 0.095 ns at ff at the new
 flops. Those leaves clock the south groups later at ss, which raises the
 port-register skew of control 2 out from 0.613 to 0.738 ns.
+
+Rerun at commit 32c601c
+-----------------------
+
+The ECO was run again in the same build folder on the same 1.0 top, with
+the repeater fix. The logic round was the same as before (82 cells, 136
+nets). The repair round put 11 repeaters on 11 nets and 8 hold buffers,
+19 cells. ``signoff run`` of graphcut_tile_id then gave SIGNOFF PASS with
+33 checks passed, the record check against the figures above included,
+and ``make tile-id-checks`` passed every script::
+
+   SIGNOFF PASS graphcut_tile_id: 33 passed; not applicable: rebuilt
+   figures: ... setup_slack_ns=0.92773 hold_slack_ns=0.018132 ... power_mw=145.57
+
+The frozen figures were 101 cells added, 0 removed, 0 moved and 407 nets
+rerouted. Flat timing gave func setup +0.906 ns at ss and hold +0.018 ns at
+ff, and the port-register skew 0.736 ns at ss. This commit's
+``make signoff`` from an empty build is run R16, which gives the paths
+through the new logic of the released layout.
