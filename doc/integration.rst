@@ -167,8 +167,8 @@ Item                      Value                                     Source
 chains                    8 at the top, 2 in each partition         specification
 shift clock               50.0 ns, scan_en = 1, test_mode = 1       specification
 shift input, output delay 20.0 ns (40%), 22.5 ns (45%) at the top   specification
-flops on the chains       17,324                                    run R12
-shift simulation          every chain passes on the final netlists  run R12
+flops on the chains       17,324 in release 1.0, 17,348 in 1.1      runs R12, R16
+shift simulation          every chain passes on the final netlists  runs R12, R16
 ========================= ========================================= =============
 
 Stream handshake
@@ -258,19 +258,23 @@ Bits [55:48] of pixel and configuration beats stay ignored.
 Open items
 ----------
 
-Both levels give SIGNOFF PASS in ``signoff run --release`` (run R12,
-release 1.0), and every project script passes. What stays open or thin:
+Release 1.0 gives SIGNOFF PASS at both levels (runs R12 and R13), and
+release 1.1 at graphcut_tile_id (run R16), with every project script
+passing on both top layouts. What stays open or thin:
 
 ================== ====================================================================== ===
 Item               State                                                                  Run
 ================== ====================================================================== ===
-top hold at ff     +0.023 ns, ``u_unloader.hold_data[0]_reg`` to                          R12
-                   ``u_unloader.out_data[0]_reg/SCD``; the ECO's hold repair works to
-                   0.05 ns on its own estimate
-scan inputs, func  use 6.907 ns of the common 7.0 ns, since they cross the die from the   R12
+top hold at ff     +0.018 ns in release 1.1, ``u_reset_sync.stage[1]_reg`` to             R16
+                   ``u_unloader.out_valid_reg/RESET_B`` (+0.023 ns in 1.0); the ECO's
+                   hold repair works to 0.01 ns on the extracted parasitics
+scan inputs, func  use 6.903 ns of the common 7.0 ns, since they cross the die from the   R16
                    chip's scan pins; a figure of their own would give them room
-make signoff       ended on the record check after figures moved; not yet seen to end in  R12
-                   SIGNOFF PASS in one command since the records
-DRC density        not checked by the deck                                                R12
+output loads       the partition's own sign-off loads its outputs with 10 fF, while the   R16
+                   top loads them with 6 to 170 fF; flat timing and the budget check use
+                   the real loads (review row R26)
+rerouted nets      the ECO's bound was raised from 200 to 600 after the router rerouted   R14
+                   the neighbours of the new cells
+DRC density        not checked by the deck                                                R16
 SRAM timing        typical view only (SRAM timing estimates)                              \-
 ================== ====================================================================== ===
