@@ -268,7 +268,7 @@ Item               State                                                        
 top hold at ff     +0.018 ns in release 1.1, ``u_reset_sync.stage[1]_reg`` to             R16
                    ``u_unloader.out_valid_reg/RESET_B`` (+0.023 ns in 1.0); the ECO's
                    hold repair works to 0.01 ns on the extracted parasitics
-scan inputs, func  use 6.903 ns of the common 7.0 ns, since they cross the die from the   R16
+scan inputs, func  use 6.905 ns of the common 7.0 ns, since they cross the die from the   R16
                    chip's scan pins; a figure of their own would give them room
 output loads       the partition's own sign-off loads its outputs with 10 fF, while the   R16
                    top loads them with 6 to 170 fF; flat timing and the budget check use

@@ -178,3 +178,13 @@ means the stage was not reached.
      - 0
      - 156,917 (top cells)
      - r15_tile_id_eco.rst
+   * - R16
+     - all three
+     - make signoff from an empty build, release 1.1 runs
+     - +0.928 (ECO top), +0.891 (1.0 top), +0.485 (partition)
+     - 0
+     - +0.018 (ECO top), +0.023 (1.0 top), +0.039 (partition)
+     - 0
+     - 0
+     - 156,887 (ECO top cells)
+     - r16_release_1_1.rst
