@@ -26,6 +26,8 @@ ECO, before and after
 Figure                Release 1.0        Release 1.1 (ECO)
 ===================== ================== ==================
 setup, ss (sign-off)  +0.891 ns          +0.928 ns
+setup, ff (sign-off)  +4.429 ns          +4.441 ns
+hold, ss (sign-off)   +0.287 ns          +0.221 ns
 hold, ff (sign-off)   +0.023 ns          +0.018 ns
 flat setup, ss        +0.890 ns          +0.906 ns
 flat hold, ff         +0.023 ns          +0.018 ns
