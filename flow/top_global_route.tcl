@@ -117,6 +117,105 @@ check_placement -verbose
 end_incremental
 repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 
+# partition clock pins
+# the global router takes a clock net that reaches a register clock pin for
+# a leaf and gives it the signal layers, and a partition's clk pin is one.
+# So each pair net ran along the bank channel partly on met1 (410 and 507 of
+# its 786 and 799 um in run R22), and the pins on its met1 branch came 0.016
+# and 0.008 ns after their twins at ff. The pair nets get guides of their
+# own instead: one met3 run along the channel in their driver's gcell row,
+# a met2 drop at each pin whose gcell row differs, and the vias between
+proc gcell_span {lines value high} {
+  set low [lindex $lines 0]
+  set next $high
+  foreach line $lines {
+    if {$line <= $value} { set low $line } else { set next $line; break }
+  }
+  return [list $low $next]
+}
+
+proc pin_layer_of {iterm} {
+  set lowest ""
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+      if {$lowest eq "" || [$layer getRoutingLevel] < [$lowest getRoutingLevel]} { set lowest $layer }
+    }
+  }
+  if {$lowest eq ""} { fail "pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no routing layer" }
+  return $lowest
+}
+
+proc pair_net_guides {net run_layer drop_layer} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set run [$tech findLayer $run_layer]
+  set drop [$tech findLayer $drop_layer]
+  if {[$run getRoutingLevel] != [$drop getRoutingLevel] + 1} { fail "$drop_layer is not the layer below $run_layer" }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { fail "[$net getName] has no driver" }
+
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend pins [list $iterm [gcell_span $xs $cx [$die xMax]] [gcell_span $ys $cy [$die yMax]] [pin_layer_of $iterm]]
+  }
+  set row ""
+  foreach pin $pins {
+    if {[lindex $pin 0] eq $driver} { set row [lindex $pin 2] }
+  }
+  lassign $row row_low row_high
+  set left [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 1 0}]]
+  set right [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 1 1}]]
+
+  foreach guide [lrange [$net getGuides] 0 end] { odb::dbGuide_destroy $guide }
+  set count 0
+  set guides {}
+  lappend guides [list $run $run [odb::new_Rect $left $row_low $right $row_high] 0]
+  foreach pin $pins {
+    lassign $pin iterm column pin_row layer
+    lassign $column x_low x_high
+    lassign $pin_row y_low y_high
+    # from the pin's layer up to the drop layer in the pin's gcell
+    for {set level [$layer getRoutingLevel]} {$level < [$drop getRoutingLevel]} {incr level} {
+      set here [$tech findRoutingLayer $level]
+      set above [$tech findRoutingLayer [expr {$level + 1}]]
+      lappend guides [list $here $above [odb::new_Rect $x_low $y_low $x_high $y_high] [expr {$here eq $layer}]]
+    }
+    # the drop from the pin's row to the run's row, and the via up to the run
+    set low [expr {min($y_low, $row_low)}]
+    set high [expr {max($y_high, $row_high)}]
+    lappend guides [list $drop $drop [odb::new_Rect $x_low $low $x_high $high] [expr {$drop eq $layer}]]
+    lappend guides [list $drop $run [odb::new_Rect $x_low $row_low $x_high $row_high] 0]
+  }
+  foreach guide $guides {
+    lassign $guide layer via_layer rect term
+    set made [odb::dbGuide_create $net $layer $via_layer $rect 0]
+    if {$term} { $made setIsConnectedToTerm 1 }
+    incr count
+  }
+  return $count
+}
+
+# with pin buffers (release 1.0) the pair nets reach no register clock pin
+# and keep the router's clock layers
+set pair_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {$partition_pin_buffers || ![string match clkbuf_pair_* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  set guides [pair_net_guides $net met3 met2]
+  puts "pair net [$net getName]: $guides guides, one met3 run"
+  lappend pair_nets $net
+}
+if {[llength $pair_nets] != ($partition_pin_buffers ? 0 : 2)} { fail "[llength $pair_nets] pair nets drive partition pins, not 2" }
+
 # the count on the guides is only a forecast, and the routed stage checks
 # the wires and repairs what is left
 set antenna_report $out/reports/global_route_antenna.rpt

@@ -23,6 +23,13 @@ set branch_buffer sky130_fd_sc_hd__clkbuf_16
 set branch_size 40
 set branch_span 600
 
+# the mirroring pass after the tree's repairs is left out: from byte-identical
+# inputs it mirrored 4,771 cells in one build and 4,770 in another (runs R21
+# and R22), and the routing and partition insertion then differed by up to
+# 0.15 ns. Without it the stage gave byte-identical databases in two build
+# folders (run R24)
+set post_cts_mirroring 0
+
 # lockup latches ahead of the partitions' scan inputs are clocked early
 set early_lockups 1
 

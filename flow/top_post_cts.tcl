@@ -27,7 +27,7 @@ switch $::env(REPAIR) {
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-optimize_mirroring
+if {$post_cts_mirroring} { optimize_mirroring }
 check_placement -verbose
 global_connect
 check_supplies

@@ -33,6 +33,8 @@ set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_s
 set group_tree_style builder
 set partition_pin_buffers 1
 set early_lockups 0
+# the legaliser's mirroring pass after the repairs of the tree stage
+set post_cts_mirroring 1
 # a flop that the tree builder leaves on a branch net, or that sits in an
 # sram gap, gets a leaf of its own, one for each cluster of this size (um)
 set stray_buffer sky130_fd_sc_hd__clkbuf_4
