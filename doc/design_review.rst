@@ -517,3 +517,26 @@ reference model (``model/test_model.py``).
      - The routed balance trims the early pins, as in release 1.1, and
        the flat timing script fails above 0.025 ns.
      - ``make flat-timing`` at ff (run R20)
+   * - D15
+     - The global router gives a clock net that reaches a register clock
+       pin the signal layers, and a partition's ``clk`` pin is one: the
+       pair nets ran 410 and 507 um on met1 along the bank channel, and
+       the pins behind those branches came up to 0.016 ns late at ff, so
+       the pins were 0.026 to 0.031 ns apart (runs R21 and R22).
+     - serious
+     - The global route stage gives each pair net guides of its own, a
+       met3 run along the channel with met2 drops and vias, and fails
+       unless exactly the two pair nets get them.
+     - the stage's log and ``make flat-timing`` at ff (runs R24 and R25)
+   * - D16
+     - Two builds of one commit gave different 1.2 tops: the mirroring
+       pass after the tree's hold repair mirrored 4,770 or 4,771 cells by
+       build folder from byte-identical inputs, and the partition
+       insertion then moved by 0.15 ns (runs R21 to R23).
+     - serious
+     - The 1.2 top leaves the pass out. Every other stage compared (the
+       1.2 top's stages up to the eco repair round, the final databases
+       of both partitions and of the 1.0 and 1.1 tops) gave
+       byte-identical databases from the same inputs in R21 to R23.
+     - the tree stage run in two folders (run R24) and the release build's
+       figures against R24's (run R25)

@@ -850,6 +850,19 @@ between. The pins are symmetric about the pair buffer, and the routed
 balance brings the four within 0.025 ns at ff as in release 1.1, by a
 trim cell ahead of an early pin where one brings it nearer.
 
+The global router takes a clock net that reaches a register clock pin for
+a leaf net and gives it the signal layers, and a partition's ``clk`` pin
+is one, so the pair nets ran along the bank channel partly on met1 and the
+pins behind those branches came up to 0.016 ns after their twins at ff
+(runs R21 and R22). At the end of the global route stage each pair net
+gets guides of its own: a met3 run along the channel in its buffer's gcell
+row, a met2 drop at each pin in another row, and the vias up from each
+pin. The detailed router keeps to them (run R24: 759 and 769 um of the two
+nets on met3, the pins of each pair within 0.002 ns at ff). The mirroring
+pass after the tree's repairs is left out at this level, because from the
+same inputs it mirrored a different count of cells in different build
+folders and the layouts then differed (runs R21 to R23).
+
 The north groups hang on the pair buffers, and the south and middle groups
 on the south feed, since behind the pair buffers the middle groups landed
 later than their partitions. Each group root drives leaves of at most 18

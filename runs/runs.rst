@@ -248,3 +248,23 @@ means the stage was not reached.
      - 0
      - 150,430
      - r22_release_1_2.rst
+   * - R23
+     - all five configurations
+     - make signoff from an empty build, stopped after the 1.2 top's eco repair round; its 1.2 top repeated R21's databases
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+     - r23_r24_pin_balance.rst
+   * - R24
+     - graphcut_low_power
+     - 1.2 top again from its floorplan with the pair-net guides; all checks passed but the record (excepted endpoints 26 against 18)
+     - +0.667
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 152,321
+     - r23_r24_pin_balance.rst
