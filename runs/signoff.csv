@@ -13,6 +13,20 @@ graphcut,setup_slack_ns,0.890543
 graphcut,synth_cells,7366
 graphcut,timed_endpoints,12915
 graphcut,wire_length_um,1.5206e+06
+graphcut_low_power,bench_sweep_cycles,1055
+graphcut_low_power,cell_area_um2,152321
+graphcut_low_power,core_area_um2,4.49372e+06
+graphcut_low_power,die_area_um2,4.54384e+06
+graphcut_low_power,excepted_endpoints,26
+graphcut_low_power,exceptions,8
+graphcut_low_power,hold_slack_ns,0.121626
+graphcut_low_power,max_delays_ns,68.7688
+graphcut_low_power,period_ns,12
+graphcut_low_power,power_mw,134.691
+graphcut_low_power,setup_slack_ns,0.666618
+graphcut_low_power,synth_cells,7408
+graphcut_low_power,timed_endpoints,13079
+graphcut_low_power,wire_length_um,1.53318e+06
 graphcut_tile_id,bench_sweep_cycles,1055
 graphcut_tile_id,cell_area_um2,156917
 graphcut_tile_id,core_area_um2,4.49372e+06
@@ -40,20 +54,6 @@ push_partition,setup_slack_ns,0.484661
 push_partition,synth_cells,7563
 push_partition,timed_endpoints,14974
 push_partition,wire_length_um,303231
-graphcut_low_power,bench_sweep_cycles,1055
-graphcut_low_power,cell_area_um2,150529
-graphcut_low_power,core_area_um2,4.49372e+06
-graphcut_low_power,die_area_um2,4.54384e+06
-graphcut_low_power,excepted_endpoints,18
-graphcut_low_power,exceptions,8
-graphcut_low_power,hold_slack_ns,0.077031
-graphcut_low_power,max_delays_ns,68.9238
-graphcut_low_power,period_ns,12
-graphcut_low_power,power_mw,134.636
-graphcut_low_power,setup_slack_ns,0.579387
-graphcut_low_power,synth_cells,7408
-graphcut_low_power,timed_endpoints,13075
-graphcut_low_power,wire_length_um,1.52572e+06
 push_partition_low_power,bench_sweep_cycles,1055
 push_partition_low_power,cell_area_um2,127482
 push_partition_low_power,core_area_um2,230916
