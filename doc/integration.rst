@@ -271,12 +271,11 @@ Item                    Release 1.2                                           So
                         y = 20.06 um. The move shortens the trunk to the
                         partitions by about 1.5 mm and 1.7 ns at ss
 other west pins         unchanged, at their 1.0 places
-insertion, ss           partition registers 3.808 to 3.875 ns, top registers    run R22
-                        3.714 ns (6.329 to 6.387 and 6.359 ns in release 1.1);
-                        another build of the same commit gave 3.953 to 4.054
-                        and 3.822 ns (run R21)
-insertion, ff           partition registers 1.392 to 1.420 ns, top registers    run R22
-                        1.356 ns (about 2.36 ns in release 1.1)
+insertion, ss           partition registers 3.956 to 3.994 ns, top registers    run R25
+                        3.744 ns (6.329 to 6.387 and 6.359 ns in release 1.1)
+insertion, ff           partition registers 1.445 to 1.463 ns, top registers    run R25
+                        1.368 ns (about 2.36 ns in release 1.1); the four
+                        partition clock pins within 0.018 ns
 partitions              743.2 um wide at the 1.0 origins, channels 25.0 um    plan
 partition budget set    the 1.0 class figures, a load for each output (the    plan
                         largest that an instance puts on it on the 1.1 or
@@ -289,7 +288,7 @@ hand-off folders        ``build/handoff/push_partition_low_power`` and        ma
 
 The chip's clock must reach ``clk`` one mean insertion delay ahead of the
 neighbor's stream registers, as in release 1.0, and that delay is now
-about 3.7 to 3.8 ns at ss where it was 6.4 ns, and 1.4 ns at ff where it was
+about 3.7 to 4.0 ns at ss where it was 6.4 ns, and 1.4 ns at ff where it was
 2.4 ns. The clock pin must be brought to the north edge, above the channel
 between the second and third partition. The chip's driver takes the 330 um
 wire from the pin down the channel to the first buffers, which costs
@@ -316,8 +315,7 @@ output loads       the partition's own sign-off loads its outputs with 10 fF, wh
 rerouted nets      the ECO's bound was raised from 200 to 600 after the router rerouted   R14
                    the neighbours of the new cells
 DRC density        not checked by the deck                                                R16
-1.2 pin balance    the four partition clock pins are 0.026 ns apart at ff against 0.025   R22
-1.2 rebuilds       two builds of one commit gave different 1.2 top routing; the           R22
-                   partition insertion moved by 0.15 ns between them
+1.2 insertion      the partition register means are 3.994 ns at the latest, 0.006 ns      R25
+                   inside the 4.0 ns limit
 SRAM timing        typical view only (SRAM timing estimates)                              \-
 ================== ====================================================================== ===

@@ -268,3 +268,13 @@ means the stage was not reached.
      - 0
      - 152,321
      - r23_r24_pin_balance.rst
+   * - R25
+     - all five configurations
+     - make signoff from an empty build at e670181, exit status 0; all five signed off, every project script passed, release runs of both 1.2 configurations passed; 1.2 top as R24
+     - +0.667
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 152,321
+     - r25_release_1_2.rst

@@ -54,25 +54,36 @@ The partition is 743.2 um wide, so the channels are 25.0 um, with its own
 tree behind the clock gate and a budget set with a load for each output.
 The top's clk pin is on the north edge above the middle partition channel.
 It is the layout that `make signoff` built from an empty build folder at
-commit d1305fa (run R22, 1 h 43 min): SIGNOFF PASS at all five
+commit e670181 (run R25, 1 h 45 min): SIGNOFF PASS at all five
 configurations (push_partition, graphcut, graphcut_tile_id,
-push_partition_low_power, graphcut_low_power), and `signoff run --release`
-passed at both 1.2 configurations on that build. At the top: 134.55 mW,
-clock latency 3.71 ns, setup +0.671 ns, hold +0.109 ns. The project's
-scripts pass on all three top layouts, with one open item on 1.2: the four
-partition clock pins are 0.026 ns apart at ff against 0.025 ns (listed in
-signoff/pending). The make run itself ended with exit status 2, because the
-pending list still carried the partition insertion row, which R22's layout
-meets (3.808 to 3.875 ns against 4.0); commit 3e44278 took the row off and
-the scripts then passed in the same build.
+push_partition_low_power, graphcut_low_power), with every project script
+passing on all three top layouts, and `signoff run --release` passed at
+both 1.2 configurations on that build. At the top: 134.69 mW, clock
+latency 3.74 ns, setup +0.667 ns, hold +0.122 ns; the partition registers'
+mean clock arrival is 3.956 to 3.994 ns at ss against 4.0 ns, and the four
+partition clock pins are 0.018 ns apart at ff against 0.025 ns. The pair
+nets into the partition pins get met3 guides at global routing (runs R22
+to R24, review row D15). The hold repair's mirroring pass, which mirrored
+a different count of cells in different build folders from the same
+inputs and so gave runs R21 and R22 different 1.2 tops, is left out at
+1.2 (review row D16); R25, on another machine, repeated the trial build
+R24's 1.2 top figure for figure (power, slacks, cell area, wire length,
+endpoint counts, insertion and pin arrivals to the reported digit).
 
-Weakness: two builds of one commit gave different 1.2 top layouts (runs
-R21 and R22): the hold repair's legalisation mirrored one cell more in one
-build folder than in another from byte-identical inputs, for a reason not
-found, and the routing then differs. The partition insertion moved by
-0.15 ns and the pin balance by 0.005 ns between the two builds, as much as
-their margins, so a rebuild elsewhere may miss the insertion target or
-meet the pin balance. The rerouting trials of run R22 are recorded there.
+Open or thin in release 1.2:
+- The latest partition register mean is 0.006 ns inside the 4.0 ns limit.
+  The pair nets on met3 and the two roots' nets, which run up the
+  partition channels and along the strip above the partitions, carry 0.19
+  to 0.23 pF each; their routing is where any later gain would come from.
+- The power recovery stage runs and passes its own and the budget check,
+  but the final layout is the balanced routing before it, because its
+  rerouting broke the slew limit on 13 scan repeater pins in run R21. The
+  release takes no saving from it.
+- The top's hold repair works to its own margins (0.10 ns at the tree
+  stage, 0.05 ns on the routes), not to the control class's 0.1 ns input
+  minimum at the partition pins; the budget check at ff judges that class
+  and passes with 0.019 ns to spare (`ctl_start` of u_partition2 at
+  0.119 ns, run R25).
 
 The channels of releases 1.0 and 1.1 are 25.2 um against the
 specification's 25 um. The floorplan check fails there, and the two misses
@@ -84,26 +95,26 @@ commit 4785ddd): the loader registers the input beat at the pins. Releases
 
 ## Targets and measured results
 
-Release 1.2 figures are those of run R22 (`make signoff` from an empty
-build at commit d1305fa), release 1.1 figures those of run R16. Where the
+Release 1.2 figures are those of run R25 (`make signoff` from an empty
+build at commit e670181), release 1.1 figures those of run R16. Where the
 two releases share a figure, one value is given.
 
-| Target | Specification | Release 1.1 (R16) | Release 1.2 (R22) | State in 1.2 |
+| Target | Specification | Release 1.1 (R16) | Release 1.2 (R25) | State in 1.2 |
 |---|---|---|---|---|
-| Power, top, tt, workload | release 1.2: at most 140.0 mW | 145.57 mW | 134.55 mW | met |
-| Clock latency, top registers, ss | release 1.2: at most 4.0 ns | 6.36 ns | 3.71 ns | met |
-| Partition register mean from the clk pin, ss | release 1.2: at most 4.0 ns | 6.33 to 6.39 ns | 3.808 to 3.875 ns (R21: 3.953 to 4.054) | met in R22, missed in R21 |
-| Partition clock pins at ff | within 0.025 ns | 0.020 ns | 0.026 ns (R21: 0.031) | missed, in signoff/pending |
+| Power, top, tt, workload | release 1.2: at most 140.0 mW | 145.57 mW | 134.69 mW | met |
+| Clock latency, top registers, ss | release 1.2: at most 4.0 ns | 6.36 ns | 3.74 ns | met |
+| Partition register mean from the clk pin, ss | release 1.2: at most 4.0 ns | 6.33 to 6.39 ns | 3.956 to 3.994 ns (R22: 3.808 to 3.875, R21: 3.953 to 4.054) | met |
+| Partition clock pins at ff | within 0.025 ns | 0.020 ns | 0.018 ns (R22: 0.026, R21: 0.031) | met |
 | Partition output loads | at least the largest real load at ss | 10 fF a class (not judged) | a load per port, 16 to 176 fF; every real load within it | met |
 | Partition channels | at most 25.0 um | 25.2 um | 25.0 um | met (1.0 and 1.1 in signoff/pending) |
-| Clock | 12.0 ns at ss_100C_1v60 with 5% OCV and 360 ps uncertainty | setup: partition +0.485 ns, top +0.928 ns | partition +0.388 ns, top +0.671 ns | met |
-| Hold | >= 0 at every corner | partition +0.039 ns, top +0.018 ns | partition +0.054 ns, top +0.109 ns | met |
-| Flat timing, both levels | met at ss and ff, func and shift | setup +0.906 ns at ss, hold +0.018 ns at ff | setup and hold met in every mode and corner; the script has the pin balance open | met but for the pin balance |
-| Port-register skew | at most 1.0 ns | 0.736 ns | 0.07 ns (sign-off port skew) | met |
+| Clock | 12.0 ns at ss_100C_1v60 with 5% OCV and 360 ps uncertainty | setup: partition +0.485 ns, top +0.928 ns | partition +0.388 ns, top +0.667 ns | met |
+| Hold | >= 0 at every corner | partition +0.039 ns, top +0.018 ns | partition +0.054 ns, top +0.122 ns | met |
+| Flat timing, both levels | met at ss and ff, func and shift | setup +0.906 ns at ss, hold +0.018 ns at ff | setup and hold met in every mode and corner, insertion and pin balance met | met |
+| Port-register skew | at most 1.0 ns | 0.736 ns | 0.075 ns (sign-off port skew) | met |
 | Clock-pin slew | at most 150 ps at tt | 126 ps | partition 116 ps, top 134 ps | met |
 | Partition budgets | every port within its class budget | every port, smallest margin 0.021 ns (`west_` input minimum, ff) | every port of the four instances, loads included | met |
 | Power by group, partition (clock, sequential, combinational) | reported | 3.77, 5.22, 0.21 mW (9.20 mW; 9.29 mW at the 1.2 loads) | 2.00, 5.21, 0.31 mW (7.53 mW) | reported |
-| Power by group, top's own cells (clock, sequential, combinational) | reported | 10.52, 9.70, 3.45 mW | 6.11, 9.70, 3.56 mW | reported |
+| Power by group, top's own cells (clock, sequential, combinational) | reported | 10.52, 9.70, 3.45 mW | 6.15, 9.70, 3.66 mW | reported |
 | Sweep length | at most 1,100 cycles | 1,055 cycles | 1,055 cycles | met |
 | Bank read and border push latency | 4 and 3 cycles | 4 and 3 cycles | 4 and 3 cycles | met |
 | Bench, coverage, mutants, gate-level simulation | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | pass | pass (the patched design, as 1.1) | met |
