@@ -116,10 +116,10 @@ reference model (``model/test_model.py``).
      - With ``out_ready`` low a second configuration read was accepted while
        the first response waited, and one response was lost.
      - minor
-     - ``in_ready`` stays low from the cycle after a configuration beat is
-       decoded until its response is accepted. Since R20 the beat is
-       decoded a cycle after its transfer, and one more beat can be held
-       at the input meanwhile.
+     - ``in_ready`` stays low while the response of a configuration beat
+       waits, with the timing that the interface document gives under
+       Stream rules. Since R20 the beat is decoded a cycle after its
+       transfer, and one more beat can be held at the input meanwhile.
      - bench run ``config``
    * - R11
      - ``RELABEL_INTERVAL`` = 0 had no meaning and could hang the engine.
@@ -171,9 +171,10 @@ reference model (``model/test_model.py``).
      - A malformed tile and a configuration response could both wait for
        the output while a new tile loads.
      - minor
-     - ``in_ready`` stays low from the cycle after a first-pixel beat that
-       cuts a tile short is decoded until its malformed status word is
-       accepted, with one more beat held at the input at most (R20).
+     - ``in_ready`` stays low while the malformed status word of a tile
+       that a first-pixel beat cuts short waits, with the timing that the
+       interface document gives under Stream rules and one more beat held
+       at the input at most (R20).
      - bench run ``unconverged``
    * - R18
      - The four partition clock pins arrive 3.48 to 3.84 ns after the pin

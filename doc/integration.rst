@@ -180,12 +180,15 @@ high. ``in_data`` and ``in_valid`` go straight into registers at the pins,
 and ``in_ready``, ``out_valid`` and ``out_data`` come straight from
 registers. The loader decodes a beat in the cycle after its transfer, and
 ``in_ready`` falls in the cycle after a beat that makes the engine wait (a
-tile's last pixel, a configuration beat, or a first-pixel beat that cuts a
-tile short) has been decoded. The engine therefore takes one more beat,
-holds it at the input and decodes it once the word that the first beat
-waits for has been accepted. ``out_data`` holds while
-``out_valid`` is high and ``out_ready`` is low. The time from a tile's last
-pixel beat to its status word depends on the data.
+tile's last pixel, a configuration beat between tiles, or a first-pixel
+beat that cuts a tile short) has been decoded. The engine therefore takes
+one more beat and holds it at the input. ``in_ready`` rises at the rising
+edge after the one at which the awaited word is accepted, and the held
+beat is decoded in the cycle that follows that edge. ``out_valid`` does not
+wait for ``out_ready``, and ``out_valid`` and ``out_data`` hold until the
+word is accepted. The time from a tile's last pixel beat to its status word
+depends on the data; the other output times are in the table (the
+interface document, Stream rules, gives every rule of the streams).
 
 ========================= ============================================ =========
 Figure                    Value                                        Source
@@ -193,6 +196,10 @@ Figure                    Value                                        Source
 beats in a tile           2,000 (a first-pixel beat and 1,999 pixels)  interface
 words out per tile        a status word and 32 label words             interface
 beats held at the input   at most 1                                    interface
+configuration response    offered 4 cycles after its beat is decoded   interface
+malformed status word     offered 4 cycles after its beat is decoded   interface
+label word                offered at most 26 cycles after the          interface
+                          previous word of its tile is accepted
 sweep length              1,055 cycles (limit 1,100)                   run R12
 ========================= ============================================ =========
 

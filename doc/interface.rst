@@ -27,18 +27,19 @@ scan_in     in    8      scan chain inputs
 scan_out    out   8      scan chain outputs
 =========== ===== ====== ====================================================
 
-``in_ready`` and ``out_valid`` come straight from registers, and
-``in_data`` and ``in_valid`` go straight into registers. ``out_data``
-comes from a register and holds while ``out_valid`` is high and
-``out_ready`` is low. In functional use ``scan_en``, ``test_mode`` and
-``scan_in`` are held at 0.
+``in_ready``, ``out_valid`` and ``out_data`` come straight from
+registers, and ``in_data`` and ``in_valid`` go straight into registers.
+``clk`` may run at its rated period or any longer one. ``test_mode``
+changes only while ``rst_n`` is low. In functional use ``scan_en``,
+``test_mode`` and ``scan_in`` are held at 0.
 
 Input beats
 -----------
 
-The kind of an input beat is in bits [63:56]. Bits [55:48] of a
-first-pixel beat hold the tile identifier, and they are ignored in every
-other kind of beat.
+The kind of an input beat is in bits [63:56], and the table gives the
+payload of each kind. Bits outside a beat's payload are ignored, so bits
+[55:48] are read only in a first-pixel beat, where they hold the tile
+identifier.
 
 ====== ================= ===================================================
 Kind   Name              Payload
@@ -117,22 +118,33 @@ Stream rules
 ``in_ready`` is high between tiles and while a tile loads, with these
 exceptions:
 
-* it is low from the cycle after a configuration beat is decoded until
-  the response word has been accepted;
+* it is low from the cycle after a configuration beat between tiles is
+  decoded until the response word has been accepted;
 * it is low from the cycle after a tile's last pixel beat is decoded until
   the tile's last output word has been accepted;
 * it is low from the cycle after a first-pixel beat that cuts a partial
   tile short is decoded until the malformed status word has been accepted;
 * it is low while any part of the engine is in reset.
 
+In the first three cases ``in_ready`` rises at the rising edge after the
+one at which the awaited word is accepted, and a held beat is decoded in
+the cycle that follows that edge.
+
 The loader registers every beat at the pins and decodes it in the cycle
-after its transfer, or, for a held beat, once the input is released.
+after its transfer, or, for a held beat, in the cycle given above.
 ``in_ready`` is therefore still high in the cycle in which one of these
 beats is decoded, and a beat transferred in that cycle is held at the
-input. The held beat is decoded, in order and with its identifier, once
-the word that the first beat waits for has been accepted. At most one beat
-is held, and a source that offers no beat in that cycle simply waits with
-``in_ready`` low.
+input. The held beat is decoded in order and with its identifier. At most
+one beat is held, and a source that offers no beat in that cycle simply
+waits with ``in_ready`` low. A source may lower ``in_valid`` or change
+``in_data`` in any cycle in which no beat is transferred.
+
+``out_valid``, once high, stays high until the word is accepted or
+``rst_n`` falls, and does not wait for ``out_ready``; ``out_data`` holds
+meanwhile. A configuration response or a malformed status word is offered
+4 cycles after its beat is decoded, and each label word at most 26 cycles
+after the previous word of its tile is accepted. The time from a tile's
+last pixel beat to its status word depends on the data.
 
 Outside a tile, pixel beats are dropped; after a reset the input realigns
 on the next first-pixel beat.
@@ -158,8 +170,9 @@ configuration read, then another, with          the second beat waits,
 out_ready low                                   held at the input if it came
                                                 in the cycle after the first
                                                 read's transfer, with
-                                                in_ready low until the first
-                                                response is accepted
+                                                in_ready low until the edge
+                                                after the one at which the
+                                                first response is accepted
 status or label word under backpressure         held in out_data until
                                                 accepted
 bank owner change                               only when every owner is
